@@ -181,8 +181,9 @@ without loss.
 Registers
 ---------
 
-Every register is 32 bits and lives in the core clock domain. Reads return
-from a copy kept on the AXI side and never wait on the core. Writes are applied
+Every register is 32 bits and lives in the core clock domain. The AXI side
+reads them over a synchronous path (the AXI clock is derived from the core
+clock), so reads never wait on the core, also during a core reset. Writes are applied
 in the core domain before the write response is sent. A write while the core is
 in reset gets SLVERR and changes nothing. An address not in the table gets
 DECERR, for reads and writes. Writes to read-only registers are ignored with
@@ -219,19 +220,24 @@ so a test accepts either outcome for a die that completes while a clear is in
 flight.
 
 ``MBIST_RESULT`` shows the selected macro's result at most 8 core cycles after
-the ``MBIST_SEL`` write's response. Macro numbers are 0 to 7 for the capture's
+the ``MBIST_SEL`` write's response. The address field reads 0 for a macro that
+passed, and a lane macro's 6-bit address is zero-extended. Macro numbers are 0 to 7 for the capture's
 set A (slot order), 8 to 15 for set B, and ``16 + 4L + k`` for lane L with
 k = 0 and 1 for table SRAMs 0 and 1, k = 2 and 3 for result SRAMs 0 and 1.
 
 Memory BIST
 -----------
 
-A write of 1 to ``MBIST_CTRL[0]`` requests a march. The engine first holds
+A write of 1 to ``MBIST_CTRL[0]`` requests a march. The write clears
+``STATUS.done`` and ``STATUS.refused`` and sets ``STATUS.running`` before its
+response is sent, and ``STATUS.running`` stays 1 until the request is refused
+or the march ends, so software polls ``STATUS`` until ``running`` is 0. The
+engine first holds
 ``fail_ready`` and ``cand_ready`` low, waits until beats already accepted have
 reached the status registers, and then tests for idle. If it is not idle, it
-releases the links, sets ``STATUS.refused`` and changes nothing else. If it is
-idle, it clears ``STATUS.refused`` and ``STATUS.done``, sets ``STATUS.running``,
-runs March C- with a solid data background on all 32 macros at once, and
+releases the links, sets ``STATUS.refused``, clears ``STATUS.running`` and
+changes nothing else. If it is
+idle, it runs March C- with a solid data background on all 32 macros at once, and
 records for each macro whether it failed and the address of its first failing
 read. It then sets ``STATUS.done``, and ``STATUS.pass`` when no macro failed,
 clears ``STATUS.running`` and releases the links. ``MBIST_CYCLES`` counts from
