@@ -53,7 +53,8 @@ for plusargs in "${runs[@]}"; do
   # shellcheck disable=SC2086
   "$out/rse_tb" $plusargs "+period_ns=$period" > "$log" 2>&1 || true
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  if [[ "$(tail -n 1 "$log")" == "BENCH PASS" ]] && ! grep -q "BENCH FAIL" "$log"; then
+  # Verilator closes a run with report lines of its own, each starting with "- "
+  if [[ "$(grep -v '^- ' "$log" | tail -n 1)" == "BENCH PASS" ]] && ! grep -q "BENCH FAIL" "$log"; then
     verdict=PASS
   else
     verdict=FAIL
