@@ -1,0 +1,130 @@
+# Build of the repair-simulation engine: synthesis and layout of every level
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+THREADS ?= 8
+STOP_AFTER ?=
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+CHECK_SETUP ?= stop
+SIGNOFF ?= signoff
+export FLOW_HOME ?= /opt/orfs/flow
+export QT_QPA_PLATFORM := offscreen
+
+PARTITIONS := rse_lane rse_capture
+LEVELS := $(PARTITIONS) rse_top
+RTL := $(sort $(wildcard rtl/*/*.sv))
+
+# Constraints read by the layout stages of each level
+SDC_rse_lane ?= constraints/rse_lane/rse_lane.sdc
+SDC_rse_capture ?= constraints/rse_capture/rse_capture.sdc
+SDC_rse_top ?= constraints/rse_top/rse_top.sdc
+
+# Netlist that the floorplan starts from
+NETLIST_rse_lane ?= build/rse_lane/synth/1_synth.v
+NETLIST_rse_capture ?= build/rse_capture/synth/1_synth.v
+NETLIST_rse_top ?= build/rse_top/synth/1_synth.v
+
+# The top places the partitions from their abstracts
+VIEWS := $(foreach p,$(PARTITIONS),build/$(p)/views/$(p).lef build/$(p)/views/$(p)_slow.lib build/$(p)/views/$(p)_fast.lib)
+
+.PHONY: all synth floorplan pdn place views ci ci-flow ci-early ci-bench check-floorplan clean-layout FORCE
+all: place
+
+# A stage reruns when the content of its inputs changes, not their dates.
+# Each stamp holds a hash of the inputs and is rewritten only when it differs.
+define hash_inputs
+@mkdir -p $(dir $@)
+@sha256sum $(filter-out FORCE,$^) | sha256sum | cut -d' ' -f1 > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# openroad stage: level, script, input, output
+define run_stage
+@mkdir -p build/$(1)/logs
+CHECK_SETUP=$(CHECK_SETUP) STOP_AFTER=$(STOP_AFTER) LEVEL=$(1) INPUT=$(3) OUTPUT=$(4) SDC_FILES="$(SDC_$(1))" CORNERS="$(5)" \
+  $(OPENROAD) -threads $(THREADS) -no_splash -exit -log build/$(1)/logs/$(notdir $(basename $(4))).log $(2)
+@! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' build/$(1)/logs/$(notdir $(basename $(4))).log \
+  || { echo "Constraints name objects that do not exist"; false; }
+endef
+
+define level_rules
+synth-$(1): build/$(1)/synth/1_synth.v
+floorplan-$(1): build/$(1)/2_floorplan.odb
+pdn-$(1): build/$(1)/3_pdn.odb
+place-$(1): build/$(1)/4_place.odb
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1)
+
+build/$(1)/stamps/synth.sha: flow/synth.tcl $(RTL) FORCE
+	$$(hash_inputs)
+build/$(1)/synth/1_synth.v: build/$(1)/stamps/synth.sha
+	@mkdir -p build/$(1)/synth
+	LEVEL=$(1) $(YOSYS) -q -l build/$(1)/synth/synth.log -c flow/synth.tcl
+
+build/$(1)/stamps/floorplan.sha: flow/setup.tcl flow/floorplan.tcl $$(NETLIST_$(1)) $$(SDC_$(1)) $(if $(filter rse_top,$(1)),$(VIEWS)) FORCE
+	$$(hash_inputs)
+build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan.sha
+	$$(call run_stage,$(1),flow/floorplan.tcl,$$(NETLIST_$(1)),$$@,slow fast)
+
+build/$(1)/stamps/pdn.sha: flow/setup.tcl flow/pdn.tcl build/$(1)/2_floorplan.odb $$(SDC_$(1)) FORCE
+	$$(hash_inputs)
+build/$(1)/3_pdn.odb: build/$(1)/stamps/pdn.sha
+	$$(call run_stage,$(1),flow/pdn.tcl,build/$(1)/2_floorplan.odb,$$@,slow fast)
+
+build/$(1)/stamps/place.sha: flow/setup.tcl flow/place.tcl build/$(1)/3_pdn.odb $$(SDC_$(1)) FORCE
+	$$(hash_inputs)
+build/$(1)/4_place.odb: build/$(1)/stamps/place.sha
+	$$(call run_stage,$(1),flow/place.tcl,build/$(1)/3_pdn.odb,$$@,slow fast)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+synth: $(foreach level,$(LEVELS),synth-$(level))
+floorplan: $(foreach level,$(LEVELS),floorplan-$(level))
+pdn: $(foreach level,$(LEVELS),pdn-$(level))
+place: $(foreach level,$(LEVELS),place-$(level))
+views: $(VIEWS)
+
+# Partition abstracts from the placed database, one session for each corner
+define view_rules
+build/$(1)/stamps/views.sha: flow/setup.tcl flow/abstract.tcl build/$(1)/4_place.odb $$(SDC_$(1)) FORCE
+	$$(hash_inputs)
+build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_fast.lib: export RSE_MODE := views
+build/$(1)/views/$(1).lef build/$(1)/views/$(1)_slow.lib &: build/$(1)/stamps/views.sha
+	@mkdir -p build/$(1)/views
+	$$(call run_stage,$(1),flow/abstract.tcl,build/$(1)/4_place.odb,build/$(1)/views/$(1)_slow.lib,slow)
+build/$(1)/views/$(1)_fast.lib: build/$(1)/stamps/views.sha
+	@mkdir -p build/$(1)/views
+	$$(call run_stage,$(1),flow/abstract.tcl,build/$(1)/4_place.odb,$$@,fast)
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+
+# Continuous integration
+# The flow runs through global placement of the lane and stops on an
+# unconstrained endpoint, an unmatched constraint, an illegal macro or an
+# unconnected supply.
+ci: ci-bench ci-flow ci-early check-floorplan
+
+ci-bench:
+	$(SIGNOFF) run signoff/rse_top.toml --only lock,design,bench
+
+build/rse_lane/ci/4_global_place.odb: STOP_AFTER := global_placement
+build/rse_lane/ci/4_global_place.odb: build/rse_lane/3_pdn.odb flow/setup.tcl flow/place.tcl
+	@mkdir -p build/rse_lane/ci
+	$(call run_stage,rse_lane,flow/place.tcl,build/rse_lane/3_pdn.odb,$@,slow fast)
+
+ci-flow: build/rse_lane/ci/4_global_place.odb
+
+ci-early: build/rse_lane/ci/4_global_place.odb build/rse_capture/synth/1_synth.v build/rse_top/synth/1_synth.v
+	$(SIGNOFF) run signoff/rse_lane.toml --early build/rse_lane/ci/4_global_place.odb
+	$(SIGNOFF) run signoff/rse_capture.toml --early build/rse_capture/synth/1_synth.v
+	$(SIGNOFF) run signoff/rse_top.toml --early build/rse_top/synth/1_synth.v
+
+check-floorplan: build/rse_lane/ci/4_global_place.odb
+	$(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py rse_lane build/rse_lane/ci/4_global_place.odb
+
+clean-layout:
+	rm -rf $(foreach level,$(LEVELS),build/$(level)/stamps build/$(level)/*.odb build/$(level)/logs build/$(level)/reports)

@@ -1,0 +1,207 @@
+# Scan flops, global placement, repair and detailed placement
+
+source flow/setup.tcl
+
+set dbu [$block getDbUnitsPerMicron]
+
+# Scan flops
+# Every plain flop becomes the scan flop of the same drive and threshold, with
+# SE on scan_en. SI stays open until the chains are stitched. The clock
+# wrapper's own cells are instantiated by hand and keep their masters.
+set scan_port [$block findBTerm scan_en]
+set scan_enable [$scan_port getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  $scan_port connect $scan_enable
+}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match u_clock* $name]} {
+    continue
+  }
+  if {![regsub {^DFFHQN} [[$inst getMaster] getName] SDFH scan_name]} {
+    continue
+  }
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block [[ord::get_db] findMaster $scan_name] $name]
+  foreach pin {D CLK QN} {
+    [$scan_flop findITerm $pin] connect [dict get $nets $pin]
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "Scan: $swapped flops replaced by scan flops"
+
+# Synthesis ties the clock gates' test enables low. In shift they must open
+# every gate, so they join scan_en too, and a tie cell left without a load is
+# removed.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set enable [$inst findITerm SE]
+    $enable disconnect
+    $enable connect $scan_enable
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    set output [lindex [$inst getITerms] 0]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] <= 1} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+global_connect
+
+# Tie cells placed beside their loads, a few loads each. At the top most of
+# them hold the outer lanes' unused feedthrough inputs low.
+foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  set cell [lindex [get_lib_cells */[lindex [split $port /] 0]] 0]
+  set library [get_name [get_property $cell library]]
+  repair_tie_fanout -separation 1.0 -max_fanout 8 $library/$port
+}
+
+# Constraints must reach every endpoint. The scan flops' SI pins are left out
+# because they stay open until the chains are stitched. A trial run may go on
+# past the findings with CHECK_SETUP=report, and they stay in the report.
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks \
+  > $report_dir/check_setup.rpt
+set findings {}
+set channel [open $report_dir/check_setup.rpt]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s+\S+/SI$} $line] || [regexp {unconstrained endpoints\.$} $line] || $line eq ""} {
+    continue
+  }
+  lappend findings $line
+}
+close $channel
+if {[llength $findings] > 0} {
+  puts [join $findings "\n"]
+  if {![info exists ::env(CHECK_SETUP)] || $::env(CHECK_SETUP) ne "report"} {
+    error "check_setup found unconstrained or unclocked logic"
+  }
+}
+
+# Global placement, timing driven in the partitions. At the top, the timing
+# mode's own buffering stops on nets that cross the partitions (RSZ-2008,
+# wire step options empty), so the top is placed by wire length and then
+# repaired like the partitions.
+set density 0.60
+if {$level eq "rse_top"} {
+  global_placement -density $density
+} else {
+  global_placement -timing_driven -density $density
+}
+if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "global_placement"} {
+  write_db $::env(OUTPUT)
+  exit
+}
+
+# Port buffers, electrical repair and setup repair at the slow corner. Both
+# corners stay loaded, so the repair sees the fast corner's hold as well.
+estimate_parasitics -placement
+buffer_ports
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Every placed cell must sit on the rails
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+write_db $::env(OUTPUT)
+
+# Timing at the slow corner
+estimate_parasitics -placement
+set timing [open $report_dir/place_timing.rpt w]
+# The timer's own figures are in seconds
+puts $timing [format "worst_slack_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts $timing [format "total_negative_slack_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+puts $timing [format "%-10s %-6s %-60s %s" slack_ps depth startpoint endpoint]
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 40 -sort_by_slack] {
+  set depth 0
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      incr depth
+    }
+  }
+  puts $timing [format "%-10.1f %-6d %-60s %s" [get_property $path_end slack] [expr {$depth - 1}] \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+close $timing
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout capacitance slew} \
+  -digits 1 > $report_dir/place_paths.rpt
+
+# At the top, the broadcast across the inner lanes to the outer stations and
+# the reduction tree, each by name
+if {$level eq "rse_top"} {
+  set feedthrough {}
+  foreach inst [get_cells -hierarchical *] {
+    if {[get_property $inst ref_name] eq "rse_lane"} {
+      foreach pin [get_pins -of_objects $inst] {
+        if {[string match *bc_thru_out* [get_property $pin name]]} {
+          lappend feedthrough $pin
+        }
+      }
+    }
+  }
+  set named [open $report_dir/place_named_paths.rpt w]
+  puts $named "Broadcast through the inner lanes' feedthrough"
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -through $feedthrough -group_path_count 5 -sort_by_slack] {
+    puts $named [format "%-10.1f %-50s %s" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  puts $named "Reduction tree"
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -to [get_cells u_reduce.*] -group_path_count 5 -sort_by_slack] {
+    puts $named [format "%-10.1f %-50s %s" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  close $named
+}
+
+# Cells as placed, without taps, and utilization with taps and macros
+set cells 0
+set cell_area 0.0
+set tap_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master getType] eq "CORE_WELLTAP"} {
+    set tap_area [expr {$tap_area + $area}]
+  } else {
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set summary [open $report_dir/place_summary.rpt w]
+puts $summary "placed_cells $cells"
+puts $summary [format "cell_area_um2 %.1f" $cell_area]
+puts $summary [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
+puts $summary "scan_flops $swapped"
+close $summary
+report_cell_usage -file $report_dir/place_cells.rpt
+
+# Layout picture
+save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} [file normalize $report_dir/place.png]
+
+# Congestion estimate from a global route that is not kept
+global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt -verbose

@@ -1,0 +1,116 @@
+# Libraries, corners, design and constraints for every layout stage
+
+set level $::env(LEVEL)
+set build_dir build/$level
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set sram_masters {fakeram_256x64 fakeram7_64x256 fakeram7_64x28}
+set partition_masters {rse_capture rse_lane}
+
+# Timing views
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
+suppress_message ODB 227
+suppress_message PPL 70
+
+# Both corners stay loaded, so that setup is repaired at the slow corner
+# without breaking hold at the fast one. A session that writes a block's
+# timing view loads its one corner alone.
+set corners {slow fast}
+if {[info exists ::env(CORNERS)] && $::env(CORNERS) ne ""} {
+  set corners $::env(CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
+  set tag [dict get {slow SS fast FF} $corner]
+  foreach vt {RVT LVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  foreach master $sram_masters {
+    read_liberty -corner $corner $lib_dir/$master.lib
+  }
+  if {$level eq "rse_top"} {
+    foreach master $partition_masters {
+      read_liberty -corner $corner build/$master/views/${master}_$corner.lib
+    }
+  }
+}
+
+# Design
+if {[file extension $::env(INPUT)] eq ".odb"} {
+  read_db $::env(INPUT)
+} else {
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $sram_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+  if {$level eq "rse_top"} {
+    foreach master $partition_masters {
+      read_lef build/$master/views/$master.lef
+    }
+  }
+  read_verilog $::env(INPUT)
+  link_design $level
+}
+set block [ord::get_db_block]
+
+# Constraints
+# The flow reads the functional constraints with scan_en and test_mode left
+# free, so that shift paths are repaired for hold as well. The abstracts are
+# written in the views mode, which has no input drivers.
+set rse_mode flow
+if {[info exists ::env(RSE_MODE)]} {
+  set rse_mode $::env(RSE_MODE)
+}
+foreach sdc_file $::env(SDC_FILES) {
+  read_sdc $sdc_file
+}
+
+# Parasitics
+source $platform_dir/setRC.tcl
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+set_wire_rc -clock -layer M5
+
+# Cells kept out of repair
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
+
+# Routing layers, once the floorplan has made the tracks
+if {[$block getRows] ne {}} {
+  if {$level eq "rse_top"} {
+    set_routing_layers -signal M2-M7 -clock M4-M7
+  } else {
+    set_routing_layers -signal M2-M6 -clock M4-M6
+  }
+}
+
+# Strap patterns of the grids
+# The pin plan keeps M5 and M6 pins off these straps, so the floorplan and
+# the grid read the same figures.
+set grid_m5 {width 0.120 spacing 0.072 pitch 5.400 offset 2.700}
+set grid_m6 {width 0.288 spacing 0.096 pitch 10.800 offset 2.000}
+
+# The top's M7 straps, close enough that every vertical channel holds two
+set grid_m7 {width 0.544 spacing 0.192 pitch 5.400 offset 1.000}
+
+proc strap_bands {pattern length} {
+  set clearance 0.064
+  set pitch [dict get $pattern pitch]
+  set span [expr {2 * [dict get $pattern width] + [dict get $pattern spacing]}]
+  set bands {}
+  for {set start [dict get $pattern offset]} {$start < $length} {set start [expr {$start + $pitch}]} {
+    lappend bands [list [expr {$start - $clearance}] [expr {$start + $span + $clearance}]]
+  }
+  return $bands
+}
