@@ -1,7 +1,7 @@
 // Result readout, the summary beat followed by the winner's result words.
-// Entries leave in die order. For each message the summary goes straight into
-// the output buffer, and the 16 result words are read from every lane at once,
-// one a cycle, keeping the winner lane's word. A beat's place in the buffer is
+// Entries leave in die order. For each message the summary is staged for a
+// cycle and put in the output buffer, and the 16 result words are read from
+// every lane at once, one a cycle, keeping the winner lane's word. A beat's place in the buffer is
 // reserved before its first read, so back-pressure on res_ready never drops
 // data that is still on its way from the lanes.
 module rse_top_readout
@@ -29,9 +29,13 @@ module rse_top_readout
 );
 
   localparam int DEPTH = 4;
+  localparam int STORE = DEPTH - 1;
   // rr_data holds a word three cycles after its read. It is registered beside
-  // the lane in the fourth cycle, and the beat is assembled in the fifth.
-  localparam int READ_STAGES = 5;
+  // the lane in the fourth cycle, the winner lane's word is selected in the
+  // fifth, and the beat is assembled in the sixth.
+  localparam int READ_STAGES = 6;
+  localparam int NEAR = READ_STAGES - 2;
+  localparam int SELECTED = READ_STAGES - 1;
 
   logic                                      parity;
   logic                                      busy;
@@ -51,16 +55,28 @@ module rse_top_readout
   logic [READ_STAGES-1:0]                    token_present;
   logic [READ_STAGES-1:0]                    token_last;
   logic [NUM_LANES-1:0][RESULT_W-1:0]        near_data;
-  logic [RESULT_W-1:0]                       lane_word;
+  logic [RESULT_W-1:0]                       selected_word;
   logic [RESULT_W-1:0]                       even_word;
+  logic                                      summary_pending;
+  logic [63:0]                               summary_word;
 
   logic                                      push;
   logic [63:0]                               push_data;
   logic                                      push_last;
   logic                                      pop;
-  logic [DEPTH-1:0]                          buffer_valid;
-  logic [63:0]                 buffer_data [DEPTH];
-  logic [DEPTH-1:0]                          buffer_last;
+  logic                                      head_free;
+  logic                                      store_empty;
+  logic                                      bypass;
+  logic                                      store_push;
+  logic                                      store_pop;
+  logic                                      head_valid;
+  logic                                      head_last;
+  logic [63:0]                               head_data;
+  logic [1:0]                                write_pointer;
+  logic [1:0]                                read_pointer;
+  logic [1:0]                                store_count;
+  logic [63:0]                               store_data [STORE];
+  logic                                      store_last [STORE];
 
   assign room = reserved < 3'(DEPTH);
   assign in_flight = |token_valid;
@@ -130,24 +146,42 @@ module rse_top_readout
     near_data <= rr_data;
   end
 
-  assign lane_word = token_present[READ_STAGES-1] ? near_data[lane] : '0;
+  // The lanes' words come from across the strip, so the selection gets a
+  // cycle of its own before the buffer.
+  always_ff @(posedge clk) begin
+    selected_word <= token_present[NEAR] ? near_data[lane] : '0;
+    if (token_valid[SELECTED] && !token_odd[SELECTED]) begin
+      even_word <= selected_word;
+    end
+  end
+
+  // Summary
+  // It is staged for a cycle so that the buffer's load enables come from
+  // registers.
+  always_ff @(posedge clk) begin
+    if (reset_datapath) begin
+      summary_pending <= 1'b0;
+    end else begin
+      summary_pending <= start;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (token_valid[READ_STAGES-1] && !token_odd[READ_STAGES-1]) begin
-      even_word <= lane_word;
+    if (start) begin
+      summary_word <= entry_summary[parity];
     end
   end
 
   // Buffer input
   always_comb begin
-    if (start) begin
+    if (summary_pending) begin
       push = 1'b1;
-      push_data = entry_summary[parity];
+      push_data = summary_word;
       push_last = 1'b0;
     end else begin
-      push = token_valid[READ_STAGES-1] & token_odd[READ_STAGES-1];
-      push_data = {4'd0, lane_word, 4'd0, even_word};
-      push_last = token_last[READ_STAGES-1];
+      push = token_valid[SELECTED] & token_odd[SELECTED];
+      push_data = {4'd0, selected_word, 4'd0, even_word};
+      push_last = token_last[SELECTED];
     end
   end
 
@@ -163,57 +197,58 @@ module rse_top_readout
   end
 
   // Output buffer
-  // Entry 0 drives the port. A pop shifts the others down, and a push lands
-  // in the first entry that is free after the shift.
-  assign pop = buffer_valid[0] & res_ready;
+  // The head register drives the port and three entries wait behind it. A new
+  // beat goes straight to the head when nothing waits, so res_ready steers
+  // only the head and the pointers.
+  assign pop = head_valid & res_ready;
+  assign head_free = ~head_valid | pop;
+  assign store_empty = store_count == 2'd0;
+  assign bypass = push & head_free & store_empty;
+  assign store_push = push & ~bypass;
+  assign store_pop = head_free & ~store_empty;
 
-  for (genvar k = 0; k < DEPTH; k++) begin : g_buffer
-    logic above_valid;
-    logic below_valid;
-    logic shift_in;
-    logic load;
-
-    if (k == DEPTH - 1) begin : g_top
-      assign above_valid = 1'b0;
-    end else begin : g_inner
-      assign above_valid = buffer_valid[k+1];
-    end
-    if (k == 0) begin : g_bottom
-      assign below_valid = 1'b1;
-    end else begin : g_upper
-      assign below_valid = buffer_valid[k-1];
-    end
-
-    assign shift_in = pop & above_valid;
-    assign load = push & (pop ? (buffer_valid[k] & ~above_valid) : (~buffer_valid[k] & below_valid));
-
-    always_ff @(posedge clk) begin
-      if (shift_in) begin
-        buffer_data[k] <= buffer_data[(k + 1) % DEPTH];
-      end else if (load) begin
-        buffer_data[k] <= push_data;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (reset_datapath) begin
-        buffer_valid[k] <= 1'b0;
-        buffer_last[k] <= 1'b0;
-      end else if (pop) begin
-        buffer_valid[k] <= above_valid | load;
-        buffer_last[k] <= shift_in ? buffer_last[(k + 1) % DEPTH] : push_last;
-      end else begin
-        buffer_valid[k] <= buffer_valid[k] | load;
-        if (load) begin
-          buffer_last[k] <= push_last;
-        end
-      end
+  always_ff @(posedge clk) begin
+    if (push) begin
+      store_data[write_pointer] <= push_data;
+      store_last[write_pointer] <= push_last;
     end
   end
 
-  assign res_valid = buffer_valid[0];
-  assign res_last = buffer_last[0];
-  assign res_data = buffer_data[0];
-  assign release_entry = pop & buffer_last[0];
+  always_ff @(posedge clk) begin
+    if (reset_datapath) begin
+      write_pointer <= 2'd0;
+      read_pointer <= 2'd0;
+      store_count <= 2'd0;
+    end else begin
+      if (store_push) begin
+        write_pointer <= (write_pointer == 2'(STORE - 1)) ? 2'd0 : write_pointer + 2'd1;
+      end
+      if (store_pop) begin
+        read_pointer <= (read_pointer == 2'(STORE - 1)) ? 2'd0 : read_pointer + 2'd1;
+      end
+      store_count <= store_count + {1'b0, store_push} - {1'b0, store_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      head_data <= store_empty ? push_data : store_data[read_pointer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_datapath) begin
+      head_valid <= 1'b0;
+      head_last <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= push | ~store_empty;
+      head_last <= store_empty ? push_last : store_last[read_pointer];
+    end
+  end
+
+  assign res_valid = head_valid;
+  assign res_last = head_last;
+  assign res_data = head_data;
+  assign release_entry = pop & head_last;
 
 endmodule
