@@ -262,7 +262,8 @@ Reset               Effect
                     ``cand_ready`` and ``res_valid`` are low while the core is in reset.
                     Counters,
                     sequence number, MBIST results and ``WEIGHTS`` return to their reset
-                    values. AXI writes get SLVERR; reads are answered. ``s_axi_aclk``
+                    values. AXI writes get SLVERR; reads are answered, and ``STATUS``
+                    reads 0. ``s_axi_aclk``
                     keeps running. Both neighbours restart their links at a packet boundary.
 ``s_axi_aresetn``   The AXI slave returns to idle with no response pending; the core runs on.
 alone               ``s_axi_aclk`` keeps running.

@@ -555,6 +555,15 @@ def case_resets(seed):
     return cases
 
 
+def case_reset_sweep(seed):
+    b = Builder(seed)
+    case = Case("reset_e", b)
+    case.add(b.die({2: 12, 7: 30, 15: 3}))
+    case.add(b.die({0: 5, 9: 17, 15: 40}, full=[4]))
+    case.add(b.small_die())
+    return [case]
+
+
 def build_all():
     cases = []
     cases += case_workload(101)
@@ -568,6 +577,7 @@ def build_all():
     cases += case_random("random2", 109, 30)
     cases += case_registers(110)
     cases += case_resets(111)
+    cases += case_reset_sweep(112)
     return cases
 
 

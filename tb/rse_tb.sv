@@ -1127,6 +1127,35 @@ module rse_tb;
     check_quiet("after the faulty march");
   endtask
 
+  // Core resets swept over a short case
+  // Each pass restarts the case and cuts it with a core reset a given number of
+  // cycles after its start, so the resets land at many points of scoring and of
+  // the result messages. The engine must then read idle with zeroed counters
+  // before any new beat arrives, and the next pass scores from scratch.
+  task automatic reset_sweep(input int first, input int last, input int step, input bit hold_results);
+    int start;
+    for (int offset = first; offset <= last; offset += step) begin
+      start_case("reset_e", 0, 0);
+      release_all();
+      res_force_low = hold_results;
+      start = cycle;
+      while (cycle - start < offset && exp_die < case_dies) @(posedge clk);
+      fork
+        pulse_reset(1'b1, 1'b0, 3 * RESET_CYCLES);
+        begin
+          cycles(RESET_CYCLES);
+          expect_reg(REG_STATUS, 32'hFFFF_FFFF, 32'h0, $sformatf("STATUS during a core reset %0d cycles into a case", offset));
+        end
+      join
+      res_force_low = 1'b0;
+      cycles(12);
+      expect_reg(REG_STATUS, 32'h1F, 32'h01, $sformatf("STATUS after a core reset %0d cycles into a case", offset));
+      expect_reg(REG_DIES_IN, 32'hFFFF_FFFF, 32'h0, "DIES_IN after a core reset");
+      expect_reg(REG_SETS_IN, 32'hFFFF_FFFF, 32'h0, "SETS_IN after a core reset");
+      expect_reg(REG_DIES_OUT, 32'hFFFF_FFFF, 32'h0, "DIES_OUT after a core reset");
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [1:0] resp;
@@ -1240,6 +1269,19 @@ module rse_tb;
     wait_case_done(20000);
     check_quiet("after both resets");
     check_model_counts("reset_d");
+
+    // Core resets over a whole case, then one cycle apart over the first die's
+    // scoring and message, then with that message held by res_ready. With both
+    // links flat out, die 0's set is in about 195 cycles after the start and its
+    // summary leaves at about 244, while set 1 is still arriving.
+    reset_sweep(0, 700, 25, 1'b0);
+    reset_sweep(195, 265, 1, 1'b0);
+    reset_sweep(230, 300, 5, 1'b1);
+    start_case("reset_e", 0, 0);
+    release_all();
+    wait_case_done(2000);
+    check_quiet("after the reset sweep");
+    check_model_counts("reset_e");
 
     // A long core reset: writes refused, reads answered
     fork
