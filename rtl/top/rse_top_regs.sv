@@ -163,11 +163,19 @@ module rse_top_regs
   end
 
   // Repairable-die counters
-  // A die that completes on the clear's edge is counted after the clear.
+  // The winner decode is registered ahead of the 32-bit increment, which
+  // together missed the cycle after placement. A die whose registered count
+  // meets the clear's edge is counted after the clear.
   for (genvar i = 0; i < NUM_WINNERS; i++) begin : g_repairable
     logic count;
 
-    assign count = die_out_seen & die_out_repairable & (die_out_winner == 4'(i));
+    always_ff @(posedge clk) begin
+      if (reset_core) begin
+        count <= 1'b0;
+      end else begin
+        count <= die_out_seen & die_out_repairable & (die_out_winner == 4'(i));
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (reset_core) begin
