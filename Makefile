@@ -59,7 +59,7 @@ pdn-$(1): build/$(1)/3_pdn.odb
 place-$(1): build/$(1)/4_place.odb
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) place-$(1)
 
-build/$(1)/stamps/synth.sha: flow/synth.tcl $(RTL) FORCE
+build/$(1)/stamps/synth.sha: flow/synth.tcl designs/$(1).json $(RTL) FORCE
 	$$(hash_inputs)
 build/$(1)/synth/1_synth.v: build/$(1)/stamps/synth.sha
 	@mkdir -p build/$(1)/synth
@@ -103,28 +103,26 @@ endef
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
 
 # Continuous integration
-# The flow runs through global placement of the lane and stops on an
-# unconstrained endpoint, an unmatched constraint, an illegal macro or an
-# unconnected supply.
+# The bench with its mutants and coverage, then the lane through placement,
+# which stops on an unconstrained endpoint (check_setup), an illegal macro
+# (check_placement) or an unconnected supply (check_power_grid); the logs
+# must hold no unmatched constraint or tool error. Every sign-off run has a
+# folder of its own.
 ci: ci-bench ci-flow ci-early check-floorplan
 
 ci-bench:
-	$(SIGNOFF) run signoff/rse_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/rse_top.toml --only lock,design,bench,coverage,mutants --out build/ci/bench
 
-build/rse_lane/ci/4_global_place.odb: STOP_AFTER := global_placement
-build/rse_lane/ci/4_global_place.odb: build/rse_lane/3_pdn.odb flow/setup.tcl flow/place.tcl
-	@mkdir -p build/rse_lane/ci
-	$(call run_stage,rse_lane,flow/place.tcl,build/rse_lane/3_pdn.odb,$@,slow fast)
+ci-flow: build/rse_lane/4_place.odb
+	$(PYTHON) scripts/check_logs.py build/rse_lane/logs/2_floorplan.log build/rse_lane/logs/3_pdn.log build/rse_lane/logs/4_place.log
 
-ci-flow: build/rse_lane/ci/4_global_place.odb
+ci-early: build/rse_lane/4_place.odb build/rse_capture/synth/1_synth.v build/rse_top/synth/1_synth.v
+	$(SIGNOFF) run signoff/rse_lane.toml --early build/rse_lane/4_place.odb --out build/ci/early_rse_lane
+	$(SIGNOFF) run signoff/rse_capture.toml --early build/rse_capture/synth/1_synth.v --out build/ci/early_rse_capture
+	$(SIGNOFF) run signoff/rse_top.toml --early build/rse_top/synth/1_synth.v --out build/ci/early_rse_top
 
-ci-early: build/rse_lane/ci/4_global_place.odb build/rse_capture/synth/1_synth.v build/rse_top/synth/1_synth.v
-	$(SIGNOFF) run signoff/rse_lane.toml --early build/rse_lane/ci/4_global_place.odb
-	$(SIGNOFF) run signoff/rse_capture.toml --early build/rse_capture/synth/1_synth.v
-	$(SIGNOFF) run signoff/rse_top.toml --early build/rse_top/synth/1_synth.v
-
-check-floorplan: build/rse_lane/ci/4_global_place.odb
-	$(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py rse_lane build/rse_lane/ci/4_global_place.odb
+check-floorplan: build/rse_lane/4_place.odb
+	$(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py rse_lane build/rse_lane/4_place.odb
 
 clean-layout:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/stamps build/$(level)/*.odb build/$(level)/logs build/$(level)/reports)

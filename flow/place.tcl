@@ -27,8 +27,12 @@ foreach inst [$block getInsts] {
   foreach pin {D CLK QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
+  set location [$inst getLocation]
+  set status [$inst getPlacementStatus]
   odb::dbInst_destroy $inst
   set scan_flop [odb::dbInst_create $block [[ord::get_db] findMaster $scan_name] $name]
+  $scan_flop setLocation {*}$location
+  $scan_flop setPlacementStatus $status
   foreach pin {D CLK QN} {
     [$scan_flop findITerm $pin] connect [dict get $nets $pin]
   }
@@ -72,14 +76,16 @@ foreach port {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
 }
 
 # Constraints must reach every endpoint. The scan flops' SI pins are left out
-# because they stay open until the chains are stitched. A trial run may go on
+# because they stay open until the chains are stitched, and so is the
+# forwarded clock port s_axi_aclk, which carries a generated clock, not data.
+# A trial run may go on
 # past the findings with CHECK_SETUP=report, and they stay in the report.
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks \
   > $report_dir/check_setup.rpt
 set findings {}
 set channel [open $report_dir/check_setup.rpt]
 foreach line [split [read $channel] "\n"] {
-  if {[regexp {^\s+\S+/SI$} $line] || [regexp {unconstrained endpoints\.$} $line] || $line eq ""} {
+  if {[regexp {^\s+\S+/SI$} $line] || [regexp {^\s+s_axi_aclk$} $line] || [regexp {unconstrained endpoints\.$} $line] || $line eq ""} {
     continue
   }
   lappend findings $line
@@ -105,6 +111,14 @@ if {$level eq "rse_top"} {
 if {[info exists ::env(STOP_AFTER)] && $::env(STOP_AFTER) eq "global_placement"} {
   write_db $::env(OUTPUT)
   exit
+}
+
+# Registers that the floorplan held, such as the top's stations, are free
+# again for repair and legalization
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 # Port buffers, electrical repair and setup repair at the slow corner. Both
@@ -161,12 +175,12 @@ if {$level eq "rse_top"} {
   }
   set named [open $report_dir/place_named_paths.rpt w]
   puts $named "Broadcast through the inner lanes' feedthrough"
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -through $feedthrough -group_path_count 5 -sort_by_slack] {
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -through $feedthrough -path_group clk -group_path_count 5 -sort_by_slack] {
     puts $named [format "%-10.1f %-50s %s" [get_property $path_end slack] \
       [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
   }
   puts $named "Reduction tree"
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -to [get_cells u_reduce.*] -group_path_count 5 -sort_by_slack] {
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -to [get_cells u_reduce.*] -path_group clk -group_path_count 5 -sort_by_slack] {
     puts $named [format "%-10.1f %-50s %s" [get_property $path_end slack] \
       [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
   }
@@ -204,4 +218,4 @@ report_cell_usage -file $report_dir/place_cells.rpt
 save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} [file normalize $report_dir/place.png]
 
 # Congestion estimate from a global route that is not kept
-global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt -verbose
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $report_dir/place_congestion.rpt -verbose

@@ -42,7 +42,7 @@ module rse_top_ctrl
   logic [8:0]                      capture_result_near;
   logic [NUM_LANES-1:0]            lane_done_near;
   logic [NUM_LANES-1:0]            lane_pass_near;
-  logic [NUM_LANES-1:0][8:0]       lane_result_near;
+  logic [NUM_LANES-1:0][6:0]       lane_result_near;
 
   // West end
   always_ff @(posedge clk) begin
@@ -72,7 +72,14 @@ module rse_top_ctrl
     capture_result_near <= capture_mbist_result;
     lane_done_near <= lane_mbist_done;
     lane_pass_near <= lane_mbist_pass;
-    lane_result_near <= lane_mbist_result;
+  end
+
+  // A lane's addresses are six bits, so only its fail flag and address bits
+  // [5:0] are registered; bits [7:6] of its result are constant zero.
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane_result
+    always_ff @(posedge clk) begin
+      lane_result_near[lane] <= {lane_mbist_result[lane][8], lane_mbist_result[lane][5:0]};
+    end
   end
 
   // Return, at the west end
@@ -82,7 +89,7 @@ module rse_top_ctrl
     done_all <= capture_done_near & (&lane_done_near);
     pass_all <= capture_pass_near & (&lane_pass_near);
     if (mbist_sel[4]) begin
-      mbist_result <= lane_result_near[mbist_sel[3:2]];
+      mbist_result <= {lane_result_near[mbist_sel[3:2]][6], 2'b00, lane_result_near[mbist_sel[3:2]][5:0]};
     end else begin
       mbist_result <= capture_result_near;
     end
