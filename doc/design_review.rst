@@ -4,8 +4,13 @@ Design review
 The engine's plan was reviewed against its requirements by working concrete
 cases through it. Each row below is a fault shown with a failing case. The fix
 is part of the Engine specification, the Interface specification or
-Partition interfaces. Bench runs are named by their plusargs. None of the
-runs or checks listed has been run yet, so each is marked planned.
+Partition interfaces. Bench runs are named by their plusargs. The table was
+written before the bench, so every row is marked planned. The bench now has
+12 runs that pass on the RTL (workload, mbist, mbist_fault, resets, banks,
+overflow, backpressure, march, weights, two random runs and registers), and
+the directed cases are grouped into them. Each row's covering run has not yet
+been rechecked against the bench, and the sign-off, placement and scan items
+are still to be run.
 
 First review
 ------------
