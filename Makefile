@@ -87,10 +87,12 @@ $(BUILD)/$(1)/5_scan.odb: $(BUILD)/$(1)/stamps/scan.sha
 	$$(call run_stage,$(1),flow/scan.tcl,$(BUILD)/$(1)/4_place.odb,$$@,slow fast)
 	$(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py $(1) $$@ > $(BUILD)/$(1)/reports/check_scan.rpt
 
-$(BUILD)/$(1)/stamps/cts.sha: flow/setup.tcl flow/cts.tcl $(BUILD)/$(1)/5_scan.odb $$(SDC_$(1)) FORCE
+# The top's hold is repaired in a second session with the fast corner alone
+$(BUILD)/$(1)/stamps/cts.sha: flow/setup.tcl flow/cts.tcl $(if $(filter rse_top,$(1)),flow/hold.tcl) $(BUILD)/$(1)/5_scan.odb $$(SDC_$(1)) FORCE
 	$$(hash_inputs)
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
-	$$(call run_stage,$(1),flow/cts.tcl,$(BUILD)/$(1)/5_scan.odb,$$@,slow fast)
+	$$(call run_stage,$(1),flow/cts.tcl,$(BUILD)/$(1)/5_scan.odb,$(if $(filter rse_top,$(1)),$(BUILD)/$(1)/6_cts_tree.odb,$$@),slow fast)
+	$(if $(filter rse_top,$(1)),$$(call run_stage,$(1),flow/hold.tcl,$(BUILD)/$(1)/6_cts_tree.odb,$$@,fast))
 
 $(BUILD)/$(1)/stamps/route.sha: flow/setup.tcl flow/route.tcl $(BUILD)/$(1)/6_cts.odb $$(SDC_$(1)) FORCE
 	$$(hash_inputs)

@@ -437,6 +437,11 @@ Routing and power
 ^^^^^^^^^^^^^^^^^
 
 The partitions route to M6, with M5 and M6 straps and their supply pins on M6.
+The M5 straps stand 5.4 um apart. The M6 straps stand 10.8 um apart in the
+capture and 5.4 um apart in the lanes, where a pair crosses each result SRAM:
+with 10.8 um, one result SRAM lay 6 um from the nearest M6 strap and its
+current ran along 0.12 um M5 straps, which gave the lane 2.3% of drop at
+sign-off. Partition pins keep 0.1 um from every strap and macro.
 The top routes signals to M7, adds straps on M7, M8 and M9 over the
 partitions' M6 pins, and has its supply pins on M9. The drops of the two
 levels add, so the 3% static IR-drop limit per rail is shared as 1% inside

@@ -386,13 +386,12 @@ estimate_parasitics -placement
 # Hold is repaired with 10 ps to spare, because a partition's hold read flat
 # across the levels has come out a few ps worse than alone.
 repair_timing -setup -repair_tns 100 -setup_margin 5
-if {$level eq "rse_top"} {
-  # The AXI port paths still show up to 500 ps of hold violation with both
-  # corners loaded, because the timer takes the generated clocks' source
-  # latency from one corner, so repair needs more than the default cap of a
-  # fifth of the instances.
-  repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 60
-} else {
+# At the top, with both corners loaded, the timer gives the divided clocks
+# the slow corner's latency up to the divider at the fast corner too, and
+# shows hold misses of up to 440 ps on the AXI paths that neither corner has
+# alone. The top's hold is repaired in a session of its own with the fast
+# corner alone (flow/hold.tcl).
+if {$level ne "rse_top"} {
   repair_timing -hold -hold_margin 10 -repair_tns 100
 }
 detailed_placement

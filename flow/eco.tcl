@@ -24,11 +24,78 @@ with_output_to_variable report {
 set electrical_misses [regexp -all -line {VIOLATED} $report]
 puts "ECO: $electrical_misses slew or capacitance misses before"
 
-# A clean database passes through unchanged
+# Pins that crowd a supply strap
+# The pin plan once placed the partitions' M5 bands half a strap too low, and
+# the sign-off deck found a pin 7 nm beyond a strap's end (M5.S.2). A pin
+# nearer a strap of its layer than the clearance moves along its edge, a whole
+# number of tracks, to the nearest place clear of every strap and macro and
+# one free track from every other pin. The clearance is that of a wire beside
+# a strap: the capture's router found one 0.06 um from a strap too close.
+set pin_clearance [expr {round(0.100 * [$block getDbUnitsPerMicron])}]
+proc box_gap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set dx [expr {max($bx0 - $ax1, $ax0 - $bx1, 0)}]
+  set dy [expr {max($by0 - $ay1, $ay0 - $by1, 0)}]
+  return [expr {hypot($dx, $dy)}]
+}
+proc crowded_pins {block clearance} {
+  set straps [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          dict lappend straps [[$shape getTechLayer] getName] \
+            [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  # A macro is in the way on every layer that a pin may use
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      foreach layer {M4 M5 M6 M7} {
+        dict lappend straps $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set found {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![dict exists $straps $layer]} {
+          continue
+        }
+        foreach strap [dict get $straps $layer] {
+          if {[box_gap $rect $strap] < $clearance} {
+            lappend found [list $bterm $bpin $box]
+            break
+          }
+        }
+      }
+    }
+  }
+  return [list $straps $found]
+}
+lassign [crowded_pins $block $pin_clearance] strap_boxes crowded
+puts "ECO: [llength $crowded] pins crowd a supply strap or a macro"
+
+# A clean database passes through unchanged. The top's hold is read with
+# the fast corner alone after the tree (flow/hold.tcl) and by sign-off, since
+# with both corners loaded the divided clocks show misses that neither has.
 if {$level eq "rse_top"} {
   set hold_slack 0
 }
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0} {
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0 && [llength $crowded] == 0} {
   puts "ECO: nothing to repair"
   write_db $::env(OUTPUT)
   exit
@@ -61,6 +128,79 @@ foreach inst [$block getInsts] {
 
 # Wires of every net whose pins changed are redrawn
 set touched {}
+
+# Crowded pins move
+set die [$block getDieArea]
+set pin_rects [dict create]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict lappend pin_rects [[$box getTechLayer] getName] \
+        [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+foreach entry $crowded {
+  lassign $entry bterm bpin box
+  set layer [$box getTechLayer]
+  set name [$layer getName]
+  set pitch [$layer getPitch]
+  set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  # Pins on the north and south edges move in x, the others in y
+  set along_x [expr {[$box yMin] <= [$die yMin] || [$box yMax] >= [$die yMax]}]
+  set moved ""
+  for {set step 1} {$step <= 60 && $moved eq ""} {incr step} {
+    foreach sign {1 -1} {
+      set shift [expr {$sign * $step * $pitch}]
+      lassign $rect x0 y0 x1 y1
+      if {$along_x} {
+        set candidate [list [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1]
+      } else {
+        set candidate [list $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]]
+      }
+      lassign $candidate cx0 cy0 cx1 cy1
+      if {$cx0 < [$die xMin] || $cy0 < [$die yMin] || $cx1 > [$die xMax] || $cy1 > [$die yMax]} {
+        continue
+      }
+      set clear 1
+      foreach strap [dict get $strap_boxes $name] {
+        if {[box_gap $candidate $strap] < $pin_clearance} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        foreach other [dict get $pin_rects $name] {
+          if {[lindex $other 0] ne [$bterm getName] && [box_gap $candidate [lrange $other 1 4]] < $pitch} {
+            set clear 0
+            break
+          }
+        }
+      }
+      if {$clear} {
+        set moved $candidate
+        break
+      }
+    }
+  }
+  if {$moved eq ""} {
+    error "no free place for pin [$bterm getName] clear of the straps and macros"
+  }
+  set status [$bpin getPlacementStatus]
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer {*}$moved
+  $bpin setPlacementStatus $status
+  dict lappend pin_rects $name [list [$bterm getName] {*}$moved]
+  dict set touched [[$bterm getNet] getName] [$bterm getNet]
+  puts [format "ECO: pin %s moved from (%.3f, %.3f) to (%.3f, %.3f)" [$bterm getName] \
+    [expr {[lindex $rect 0] / 1000.0}] [expr {[lindex $rect 1] / 1000.0}] \
+    [expr {[lindex $moved 0] / 1000.0}] [expr {[lindex $moved 1] / 1000.0}]]
+}
+if {[llength [lindex [crowded_pins $block $pin_clearance] 1]] > 0} {
+  error "pins still crowd a supply strap or a macro after the moves"
+}
+
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]

@@ -206,7 +206,7 @@ if {$level eq "rse_lane"} {
   set thru_in [port_bits tw_thru_in bc_thru_in]
   set thru_out [port_bits tw_thru_out bc_thru_out]
   place_edge_pins $own west M4 [pick_tracks [edge_tracks M4 1 [expr {$height - 1}] 2] [llength $own]]
-  set thru_tracks [pick_tracks [edge_tracks M6 1 [expr {$height - 1}] 2 [strap_bands $grid_m6 $height]] [llength $thru_in]]
+  set thru_tracks [pick_tracks [edge_tracks M6 1 [expr {$height - 1}] 2 [strap_bands $grid_m6 $height $core_inset_y]] [llength $thru_in]]
   place_edge_pins $thru_in west M6 $thru_tracks
   place_edge_pins $thru_out east M6 $thru_tracks
 
@@ -214,7 +214,7 @@ if {$level eq "rse_lane"} {
   # weights and reset.
   set north [port_bits clk lr_valid lr_parity lr_cost lr_resid rr_valid rr_parity rr_addr rr_data]
   set south [port_bits rst_n test_mode scan_en scan_in scan_out mbist_en mbist_start mbist_done mbist_pass mbist_sel mbist_result cfg_weight_row cfg_weight_col]
-  set tracks [edge_tracks M5 1 [expr {$logic_east - 1}] 1 [strap_bands $grid_m5 $width]]
+  set tracks [edge_tracks M5 1 [expr {$logic_east - 1}] 1 [strap_bands $grid_m5 $width $core_inset_x]]
   place_edge_pins $north north M5 [pick_tracks $tracks [llength $north] 1]
   place_edge_pins $south south M5 [pick_tracks $tracks [llength $south] 1]
 }
@@ -262,7 +262,7 @@ if {$level eq "rse_capture"} {
 
   # Broadcast words leave at both ends of the band, on M4 and M6 in turn
   set band_tracks_m4 [edge_tracks M4 $band_low $band_high 2]
-  set band_tracks_m6 [edge_tracks M6 $band_low $band_high 2 [strap_bands $grid_m6 $height]]
+  set band_tracks_m6 [edge_tracks M6 $band_low $band_high 2 [strap_bands $grid_m6 $height $core_inset_y]]
   # Bits go to the two layers in proportion to their free tracks, keeping
   # neighbouring bits together.
   set share [expr {double([llength $band_tracks_m4]) / ([llength $band_tracks_m4] + [llength $band_tracks_m6])}]
@@ -286,14 +286,14 @@ if {$level eq "rse_capture"} {
   # the clock on the north edge, all over the logic columns.
   set column_tracks {}
   foreach interval $logic_columns {
-    lappend column_tracks {*}[edge_tracks M5 [lindex $interval 0] [lindex $interval 1] 1 [strap_bands $grid_m5 $width]]
+    lappend column_tracks {*}[edge_tracks M5 [lindex $interval 0] [lindex $interval 1] 1 [strap_bands $grid_m5 $width $core_inset_x]]
   }
   set south [port_bits fail_valid fail_ready fail_last fail_data rst_n test_mode scan_en scan_in scan_out mbist_en mbist_start mbist_done mbist_pass mbist_sel mbist_result]
   set north [port_bits clk sched_start cap_ready cap_mask cap_err link_hold]
   place_edge_pins $south south M5 [pick_tracks $column_tracks [llength $south] 1]
   set middle_tracks {}
   foreach interval [lrange $logic_columns 1 2] {
-    lappend middle_tracks {*}[edge_tracks M5 [lindex $interval 0] [lindex $interval 1] 1 [strap_bands $grid_m5 $width]]
+    lappend middle_tracks {*}[edge_tracks M5 [lindex $interval 0] [lindex $interval 1] 1 [strap_bands $grid_m5 $width $core_inset_x]]
   }
   place_edge_pins $north north M5 [pick_tracks $middle_tracks [llength $north] 1]
 }
@@ -333,6 +333,10 @@ if {$level eq "rse_top"} {
   }
   set width [snap_down [expr {$x + $channel}] $site_width]
   set height [snap_down [expr {$y_partition + $partition_height + $channel}] $row_height]
+  # The M7 straps drop via stacks onto the outer rails, whose M5 pads stood
+  # 3 nm from the fail link's pins with the core one row in. Two rows keep
+  # them 0.27 um apart.
+  set core_inset_y [expr {2 * $row_height}]
   initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
     -core_area [list $core_inset_x $core_inset_y [expr {$width - $core_inset_x}] [expr {$height - $core_inset_y}]]
   source $platform_dir/openRoad/make_tracks.tcl
@@ -358,7 +362,7 @@ if {$level eq "rse_top"} {
   # Candidate and result links north, over the capture's span, off the straps
   set capture_end [expr {$x_capture + double([[$capture getMaster] getWidth]) / $dbu}]
   set north [port_bits cand_valid cand_ready cand_last cand_data res_valid res_ready res_last res_data]
-  set tracks [edge_tracks M5 $x_capture $capture_end 1 [strap_bands $grid_m7 $width]]
+  set tracks [edge_tracks M5 $x_capture $capture_end 1 [strap_bands $grid_m7 $width $core_inset_x]]
   place_edge_pins $north north M5 [pick_tracks $tracks [llength $north] 1]
 
   # Clock, resets and AXI on the west edge, scan on the east edge

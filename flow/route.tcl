@@ -26,10 +26,10 @@ global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 5
-# At the top, most hold misses left after the tree come from the divided
-# clocks' latency taken from one corner for both with both corners loaded;
-# loaded alone, the same paths miss by a few ps. Repairing them here filled
-# the north channel with buffers, so the top's hold is left to sign-off.
+# At the top, with both corners loaded, the timer gives the divided clocks
+# the slow corner's latency up to the divider at the fast corner too, so its
+# hold is repaired after the tree with the fast corner alone (flow/hold.tcl)
+# and read again by sign-off.
 if {$level ne "rse_top"} {
   repair_timing -hold -hold_margin 10 -repair_tns 100
 }

@@ -104,16 +104,28 @@ if {[$block getRows] ne {}} {
 # the grid read the same figures.
 set grid_m5 {width 0.120 spacing 0.072 pitch 5.400 offset 2.700}
 set grid_m6 {width 0.288 spacing 0.096 pitch 10.800 offset 2.000}
+# The lane's result SRAMs draw up to 1 mA each through the M5 straps over
+# them, and with M6 straps 10.8 um apart one of them lay 6 um from the
+# nearest: the sign-off drop there was 2.3%. At half the pitch a pair of M6
+# straps crosses each result SRAM.
+if {$level eq "rse_lane"} {
+  set grid_m6 {width 0.288 spacing 0.096 pitch 5.400 offset 0.130}
+}
 
 # The top's M7 straps, close enough that every vertical channel holds two
 set grid_m7 {width 0.544 spacing 0.192 pitch 5.400 offset 1.000}
 
-proc strap_bands {pattern length} {
-  set clearance 0.064
+# pdngen centres the first strap of a pair on the offset, counted from the
+# core's edge (origin). The clearance keeps a pin 0.088 um or more from a
+# strap's side and end (M5.S.2 was broken at 7 nm where a pin met the end of
+# a strap that the bands had placed half a strap too low).
+proc strap_bands {pattern length origin} {
+  set clearance 0.100
   set pitch [dict get $pattern pitch]
   set span [expr {2 * [dict get $pattern width] + [dict get $pattern spacing]}]
   set bands {}
-  for {set start [dict get $pattern offset]} {$start < $length} {set start [expr {$start + $pitch}]} {
+  set first [expr {$origin + [dict get $pattern offset] - [dict get $pattern width] / 2.0}]
+  for {set start $first} {$start < $length} {set start [expr {$start + $pitch}]} {
     lappend bands [list [expr {$start - $clearance}] [expr {$start + $span + $clearance}]]
   }
   return $bands

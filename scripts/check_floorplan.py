@@ -346,6 +346,39 @@ def main():
                     miss(f"pin {name} is on the {found} edge, not the {side}")
                 if level == "rse_lane" and found in ("north", "south") and layer != "M5":
                     miss(f"pin {name} on {layer}; the mirrored lanes need M5 there")
+    # Signal pins keep the layer's spacing from every supply strap of the
+    # same layer, at its sides and its ends (the sign-off deck's M5.S.2 once
+    # found a pin 7 nm beyond a strap's end)
+    straps = []
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if not shape.isVia():
+                    straps.append((shape.getTechLayer().getName(), odb.Rect(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())))
+    crowded = 0
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layer = box.getTechLayer()
+                spacing = layer.getSpacing()
+                for strap_layer, strap in straps:
+                    if strap_layer != layer.getName():
+                        continue
+                    gap_x = max(strap.xMin() - box.xMax(), box.xMin() - strap.xMax(), 0)
+                    gap_y = max(strap.yMin() - box.yMax(), box.yMin() - strap.yMax(), 0)
+                    if math.hypot(gap_x, gap_y) < spacing:
+                        crowded += 1
+                        if crowded <= 10:
+                            miss(f"pin {bterm.getName()} on {layer.getName()} lies "
+                                 f"{math.hypot(gap_x, gap_y) / dbu:.3f} um from a supply strap "
+                                 f"(spacing {spacing / dbu:.3f})")
+    print(f"pins_near_straps {crowded}")
+    if crowded > 10:
+        miss(f"{crowded} pins in all lie closer to a supply strap than the layer's spacing")
     supplies = [bterm for bterm in block.getBTerms() if bterm.getSigType() in ("POWER", "GROUND")]
     if not supplies:
         miss("no supply pins")

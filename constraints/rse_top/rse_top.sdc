@@ -39,6 +39,16 @@ if {$mode eq "flow"} {
   set_clock_groups -physically_exclusive -group {clk axi_clk s_axi_aclk} -group scan_clk
 }
 
+# After the tree is built, the AXI mux's test input is fed from the core tree,
+# which carries scan_clk in test mode (see the clock tree stage). Where
+# test_mode is not held at 1, that input would also carry clk into the AXI
+# registers, a path that no mode has: with test_mode at 0 the mux passes only
+# the divided clock, and with test_mode at 1 the core tree carries only
+# scan_clk. clk stops at that input.
+if {$mode ne "shift"} {
+  set_sense -type clock -stop_propagation -clocks [get_clocks clk] [get_pins u_clock.u_axi_mux/B1]
+}
+
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
