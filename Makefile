@@ -54,6 +54,10 @@ CHECK_SETUP=$(CHECK_SETUP) STOP_AFTER=$(STOP_AFTER) LEVEL=$(1) INPUT=$(3) OUTPUT
   || { echo "Constraints name objects that do not exist"; false; }
 endef
 
+SETUP_CORNERS_rse_lane := slow fast
+SETUP_CORNERS_rse_capture := slow fast
+SETUP_CORNERS_rse_top := slow
+
 define level_rules
 synth-$(1): $(BUILD)/$(1)/synth/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
@@ -87,22 +91,29 @@ $(BUILD)/$(1)/5_scan.odb: $(BUILD)/$(1)/stamps/scan.sha
 	$$(call run_stage,$(1),flow/scan.tcl,$(BUILD)/$(1)/4_place.odb,$$@,slow fast)
 	$(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py $(1) $$@ > $(BUILD)/$(1)/reports/check_scan.rpt
 
-# The top's hold is repaired in a second session with the fast corner alone
+# Corners of the tree, routing and ECO sessions. A partition's repair sees
+# both, so that setup is repaired without breaking hold. At the top, with both
+# loaded, the timer mixes the corners in the divided AXI clocks' latency and
+# shows setup misses of up to 230 ps on AXI paths that neither corner has, so
+# those sessions load the slow corner alone and the top's hold is repaired in
+# three sessions of its own (flow/hold.tcl).
 $(BUILD)/$(1)/stamps/cts.sha: flow/setup.tcl flow/cts.tcl $(if $(filter rse_top,$(1)),flow/hold.tcl) $(BUILD)/$(1)/5_scan.odb $$(SDC_$(1)) FORCE
 	$$(hash_inputs)
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
-	$$(call run_stage,$(1),flow/cts.tcl,$(BUILD)/$(1)/5_scan.odb,$(if $(filter rse_top,$(1)),$(BUILD)/$(1)/6_cts_tree.odb,$$@),slow fast)
-	$(if $(filter rse_top,$(1)),$$(call run_stage,$(1),flow/hold.tcl,$(BUILD)/$(1)/6_cts_tree.odb,$$@,fast))
+	$$(call run_stage,$(1),flow/cts.tcl,$(BUILD)/$(1)/5_scan.odb,$(if $(filter rse_top,$(1)),$(BUILD)/$(1)/6_cts_tree.odb,$$@),$$(SETUP_CORNERS_$(1)))
+	$(if $(filter rse_top,$(1)),$$(call run_stage,$(1),flow/hold.tcl,$(BUILD)/$(1)/6_cts_tree.odb,$(BUILD)/$(1)/6_cts_hold.odb,slow fast))
+	$(if $(filter rse_top,$(1)),$$(call run_stage,$(1),flow/hold.tcl,$(BUILD)/$(1)/6_cts_hold.odb,$(BUILD)/$(1)/6_cts_axi.odb,fast))
+	$(if $(filter rse_top,$(1)),$$(call run_stage,$(1),flow/hold.tcl,$(BUILD)/$(1)/6_cts_axi.odb,$$@,slow))
 
 $(BUILD)/$(1)/stamps/route.sha: flow/setup.tcl flow/route.tcl $(BUILD)/$(1)/6_cts.odb $$(SDC_$(1)) FORCE
 	$$(hash_inputs)
 $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/stamps/route.sha
-	$$(call run_stage,$(1),flow/route.tcl,$(BUILD)/$(1)/6_cts.odb,$$@,slow fast)
+	$$(call run_stage,$(1),flow/route.tcl,$(BUILD)/$(1)/6_cts.odb,$$@,$$(SETUP_CORNERS_$(1)))
 
 $(BUILD)/$(1)/stamps/eco.sha: flow/setup.tcl flow/eco.tcl $(BUILD)/$(1)/7_route.odb $$(SDC_$(1)) FORCE
 	$$(hash_inputs)
 $(BUILD)/$(1)/8_eco.odb: $(BUILD)/$(1)/stamps/eco.sha
-	$$(call run_stage,$(1),flow/eco.tcl,$(BUILD)/$(1)/7_route.odb,$$@,slow fast)
+	$$(call run_stage,$(1),flow/eco.tcl,$(BUILD)/$(1)/7_route.odb,$$@,$$(SETUP_CORNERS_$(1)))
 
 scan-$(1): $(BUILD)/$(1)/5_scan.odb
 cts-$(1): $(BUILD)/$(1)/6_cts.odb

@@ -115,7 +115,7 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing {*}$setup_repair_options
 if {$level ne "rse_top"} {
   repair_timing -hold -hold_margin 10 -repair_tns 100
 }

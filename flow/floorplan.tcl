@@ -419,8 +419,11 @@ if {$level eq "rse_top"} {
   set y_clock [expr {(([$capture_box yMax] + [[$block getDieArea] yMax]) / 2 / $row_dbu) * $row_dbu}]
   set wrapper {}
   set wrapper_width 0
+  # The stop flop sits with them: its path into the divider flop, whose clock
+  # is tapped some 600 ps ahead of the core registers, missed setup by 200 ps
+  # from the west end.
   foreach inst [$block getInsts] {
-    if {[string match u_clock.* [$inst getName]]} {
+    if {[string match u_clock.* [$inst getName]] || [$inst getName] eq "divider_stopped_reg"} {
       lappend wrapper $inst
       incr wrapper_width [[$inst getMaster] getWidth]
     }

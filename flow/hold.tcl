@@ -1,24 +1,47 @@
-# Hold repair of the top, with the fast corner alone
+# Hold repair of the top, in two sessions after the tree
 #
 # With both corners loaded the timer gives the divided AXI clocks the slow
-# corner's latency up to the divider at the fast corner too, so hold is read
-# here as sign-off reads it, one corner at a time. The slow corner's setup is
-# not visible in this session; the setup margin of the following stages
-# covers the few buffers that land on a path that is tight there.
+# corner's latency up to the divider at the fast corner too, and shows hold
+# misses of up to 440 ps on the AXI paths that neither corner has alone. A
+# repair with the fast corner alone, on the other hand, cannot see the slow
+# corner's setup, and broke it by 200 ps on paths that it padded. So:
+#   CORNERS="slow fast": every hold check except those of the AXI clocks;
+#   CORNERS="fast": the AXI clocks' hold checks alone, whose paths keep
+#   150 ps of setup slack or more at the slow corner;
+#   CORNERS="slow": setup, with every buffer kept, because the first session
+#   padded paths that were tight at the slow corner (a result-link input went
+#   from -11 to -112 ps) and removing a buffer here would reopen hold.
+# The exceptions below are read in these sessions only; no hand-off or
+# sign-off constraint holds them.
 
 source flow/setup.tcl
 
-if {$corners ne "fast"} {
-  error "hold.tcl runs with the fast corner alone, not $corners"
-}
 set ::clock_tree_built 1
 foreach sdc_file $::env(SDC_FILES) {
   read_sdc $sdc_file
 }
 set_propagated_clock [all_clocks]
+set axi_clocks [get_clocks {axi_clk s_axi_aclk}]
+set other_clocks [get_clocks {clk scan_clk}]
+if {$corners eq "slow fast"} {
+  set_false_path -hold -from $axi_clocks
+  set_false_path -hold -to $axi_clocks
+  set label all
+} elseif {$corners eq "fast"} {
+  set_false_path -hold -from $other_clocks -to $other_clocks
+  set label axi
+} elseif {$corners eq "slow"} {
+  set label setup
+} else {
+  error "hold.tcl runs with the corners slow and fast, fast or slow, not $corners"
+}
 estimate_parasitics -placement
-write_timing_summary $report_dir/hold_before.rpt
-repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 60
+write_timing_summary $report_dir/hold_${label}_before.rpt
+if {$label eq "setup"} {
+  repair_timing {*}$setup_repair_options
+} else {
+  repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 60
+}
 detailed_placement
 check_placement -verbose
 foreach net {VDD VSS} {
@@ -27,5 +50,6 @@ foreach net {VDD VSS} {
 write_db $::env(OUTPUT)
 
 estimate_parasitics -placement
-write_timing_summary $report_dir/hold_after.rpt
-report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $report_dir/hold_paths.rpt
+write_timing_summary $report_dir/hold_${label}_after.rpt
+report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $report_dir/hold_${label}_paths.rpt
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $report_dir/hold_${label}_setup.rpt

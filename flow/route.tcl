@@ -25,7 +25,7 @@ global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
 # setup and hold are repaired once more before the wires are drawn.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin 5
+repair_timing {*}$setup_repair_options
 # At the top, with both corners loaded, the timer gives the divided clocks
 # the slow corner's latency up to the divider at the fast corner too, so its
 # hold is repaired after the tree with the fast corner alone (flow/hold.tcl)

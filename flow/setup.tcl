@@ -99,6 +99,14 @@ if {[$block getRows] ne {}} {
   }
 }
 
+# Setup repair after the tree. At the top the hold buffers come from
+# sessions with the fast corner loaded (flow/hold.tcl); a later setup repair
+# with the slow corner alone cannot see hold, so it keeps every buffer.
+set setup_repair_options {-setup -repair_tns 100 -setup_margin 5}
+if {$level eq "rse_top"} {
+  lappend setup_repair_options -skip_buffer_removal
+}
+
 # Strap patterns of the grids
 # The pin plan keeps M5 and M6 pins off these straps, so the floorplan and
 # the grid read the same figures.

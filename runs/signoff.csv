@@ -1,18 +1,34 @@
 name,figure,value
+rse_capture,bench_cycles_per_die,281
+rse_capture,bench_max_die_gap,318
+rse_capture,bench_mbist_cycles,2626
+rse_capture,bench_mbist_cycles_bench,2630
+rse_capture,cell_area_um2,4379.93
+rse_capture,core_area_um2,28761.7
+rse_capture,die_area_um2,29021.3
+rse_capture,excepted_endpoints,0
+rse_capture,exceptions,5
+rse_capture,hold_slack_ns,-0.006079
+rse_capture,period_ns,1
+rse_capture,power_mw,94.5701
+rse_capture,setup_slack_ns,0.006332
+rse_capture,synth_cells,20652
+rse_capture,timed_endpoints,46958
+rse_capture,wire_length_um,445670
 rse_lane,bench_cycles_per_die,281
 rse_lane,bench_max_die_gap,318
 rse_lane,bench_mbist_cycles,2626
 rse_lane,bench_mbist_cycles_bench,2630
-rse_lane,cell_area_um2,3363.07
+rse_lane,cell_area_um2,3354.97
 rse_lane,core_area_um2,11677.8
 rse_lane,die_area_um2,11860.2
 rse_lane,excepted_endpoints,2022
 rse_lane,exceptions,7
-rse_lane,hold_slack_ns,0.004804
+rse_lane,hold_slack_ns,0.005703
 rse_lane,max_delays_ns,0.25
 rse_lane,period_ns,1
-rse_lane,power_mw,24.758
-rse_lane,setup_slack_ns,0.023697
+rse_lane,power_mw,24.778
+rse_lane,setup_slack_ns,0.027585
 rse_lane,synth_cells,16242
 rse_lane,timed_endpoints,28083
-rse_lane,wire_length_um,259176
+rse_lane,wire_length_um,254218

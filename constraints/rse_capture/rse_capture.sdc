@@ -82,22 +82,24 @@ set broadcast_outputs [get_ports {bcw_word* bce_word*}]
 set test_inputs [get_ports {test_mode scan_en scan_in*}]
 set test_outputs [get_ports scan_out*]
 
+# Inputs that come from the top's registers change no earlier than the
+# fastest clock-to-output of a flop (about 35 ps at the fast corner) after
+# the top's clock, which is balanced to our mean arrival, in shift as in the
+# functional modes. We take 20 of it, leaving 15 for skew, so that hold is
+# not repaired twice on every such input. The lane's constraints hold the
+# same rule in both.
+set registered_min 20
+
 if {$mode eq "shift"} {
   # Every pin at 40% of the shift period
   budget_inputs $fail_inputs 4000
-  budget_inputs $far_inputs 4000
+  budget_inputs $far_inputs 4000 $registered_min
   budget_inputs $test_inputs 4000
   budget_outputs $fail_outputs 4000
   budget_outputs $far_outputs 4000
   budget_outputs $broadcast_outputs 4000
   budget_outputs $test_outputs 4000
 } else {
-  # Inputs that come from the top's registers change no earlier than the
-  # fastest clock-to-output of a flop (about 35 ps at the fast corner) after
-  # the top's clock, which is balanced to our mean arrival. We take 20 of it,
-  # leaving 15 for skew, so that hold is not repaired twice on every such input.
-  set registered_min 20
-
   # Fail link
   # The engine's pins stand in the south edge right below ours. Their own budget
   # of 400 and up to 50 um across the south channel give 450.
