@@ -92,8 +92,16 @@ puts "ECO: [llength $crowded] pins crowd a supply strap or a macro"
 # A clean database passes through unchanged. The top's hold is read with
 # the fast corner alone after the tree (flow/hold.tcl) and by sign-off, since
 # with both corners loaded the divided clocks show misses that neither has.
+#
+# The top's ECO passes its database through in this pass. Its setup misses
+# (up to -1 ns on the global route's parasitics) come from detours of the
+# global route through the crowded north channel, which no resizing mends,
+# and its detailed routing takes 20 minutes an iteration, so a repair that
+# redraws thousands of nets is left until the tree and the channel are mended.
 if {$level eq "rse_top"} {
-  set hold_slack 0
+  puts "ECO: the top passes through unchanged in this pass"
+  write_db $::env(OUTPUT)
+  exit
 }
 if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0 && [llength $crowded] == 0} {
   puts "ECO: nothing to repair"
@@ -108,20 +116,26 @@ foreach inst [$block getInsts] {
 }
 
 # Repair, with the other cells held in place
+# Only the cells locked here are released afterwards: the macros keep the
+# fixed status of the floorplan (an earlier version released them, which left
+# the capture's full-3 SRAMs unfixed).
+set locked_here {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked_here [$inst getName]
   }
 }
 global_route -start_incremental
 repair_design
-repair_timing {*}$setup_repair_options
 if {$level ne "rse_top"} {
+  repair_timing {*}$setup_repair_options
   repair_timing -hold -hold_margin 10 -repair_tns 100
 }
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+foreach name $locked_here {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
     $inst setPlacementStatus PLACED
   }
 }

@@ -157,4 +157,102 @@ It had grown to 26.4 GB while the capture's ECO routing held 15.9 GB on the
 same 47 GB machine. The top has no routed database, GDS or sign-off run yet.
 The next top routing runs alone.
 
+Pins against straps, and the lane's grid (full-3)
+-------------------------------------------------
+
+The lane's two M5.S.2 markers and all 14 of the capture's persistent router
+markers had one cause: a signal pin at the die edge 7 nm beyond the end of a
+supply strap::
+
+  violation type: Metal Spacing
+    srcs: net:fail_data[478] net:VSS
+    bbox = (208.5000, 0.2470) - (208.5120, 0.2990) on Layer M5
+
+pdngen centres the first strap of a pair on its offset, counted from the
+core's edge, while the pin plan's bands counted the offset from the die's edge
+and started at it, half a strap too low. The bands now follow pdngen, with
+0.1 um of clearance, and ``scripts/check_floorplan.py`` fails on any signal
+pin nearer a strap of its layer than the layer's spacing (it failed on the
+lane's and the capture's power-grid databases, and on the top's, where the M7
+straps' via stacks on the outer rail stood 3 nm from the fail-link pins; the
+top's core now stands two rows in). The capture, already routed, was mended
+by the ECO stage, which now moves a pin that crowds a strap or a macro along
+its edge by whole tracks and redraws its net: 34 pins moved, and the ECO's
+detailed routing ended at 0 violations.
+
+The lane's M6 straps went from 10.8 to 5.4 um so that a pair crosses each
+result SRAM. The lane was rebuilt from its floorplan with both changes.
+
+Sign-off runs of the partitions (full-3)
+----------------------------------------
+
+``signoff run signoff/rse_lane.toml --record`` on the rebuilt lane::
+
+  SIGNOFF OPEN rse_lane (not signed off): 25 passed; open: ir, clocks
+  setup_slack_ns 0.0276   hold_slack_ns 0.0057   drc_violations 0
+  placed_cells 22880   utilisation_pct 57.23   power_mw 24.78
+  drop/VDD: 1.0889 % (at most 1), 7.62 mV at u_result0.u_ram
+  drop/VSS: 1.1189 % (at most 1), 7.83 mV at u_result0.u_ram
+  slew/func/TT: 79.315 ps (at most 60), u_result.read2_parity_reg/CLK; 7 of 3404 pins over
+
+The drop fell from 2.31% to 1.12%; the current file now shows up to 1.9 mA
+through single M5-to-M6 via arrays where the three M5 straps over each result
+SRAM meet the M6 pair, so more M5 straps there are the next step. The clock
+slew at the typical corner is new in this run; the ECO stage repairs no clock
+net. DRC is clean.
+
+``signoff run signoff/rse_capture.toml --record`` on the capture after its
+ECO::
+
+  SIGNOFF OPEN rse_capture (not signed off): 26 passed; open: electrical
+  setup_slack_ns 0.0063   hold_slack_ns 0.0067   drc_violations 0   ir_drop_pct 0.76
+  placed_cells 30005   utilisation_pct 54.64   power_mw 94.57
+  slew/func/SS: 7 pins over; worst _22866_/A1 0.3232 ns (at most 0.32)
+
+Its first run on this database missed shift hold by 6.1 ps on ``rst_n``,
+whose shift-mode minimum input delay was 0 where the lane's is the 20 ps of a
+registered input; the capture's constraints and its port budgets now hold the
+lane's rule in shift too, and the run above meets hold in every mode.
+
+Top, second pass (top-4)
+------------------------
+
+A read of the top's clock-tree database with one corner loaded and the
+constraints read after the tree (as the stages do) showed setup +13.8 ps,
+where the flow had reported -642 ps. The flow's mode leaves ``test_mode``
+free, and the AXI mux's test input, which the tree feeds from the core tree,
+then carried ``clk`` into the AXI registers, a path that no mode has. The
+top's constraints now stop ``clk`` at that input. The remaining phantom misses
+came from both corners loaded in one session (up to 444 ps of hold and 230 ps
+of setup on AXI paths), so the top's tree, routing and ECO sessions load the
+slow corner alone, and hold is repaired in three sessions after the tree
+(``flow/hold.tcl``). The divider's stop flop, 300 um away at the west end,
+missed setup by 200 ps into the divider flop, whose clock is tapped about
+600 ps ahead of the core registers; it now stands beside the wrapper.
+
+With the partitions' full-3 views the tree left the core registers' leaves
+1,057 to 1,215 ps apart at the slow corner (627 to 793 ps at the fast corner;
+one leaf served flops on both sides of lane 0), and hold repair took 11,478
+plus 285 buffers, 6,192 of them in the north channel. Setup after the last
+session was +6.6 ps on placement parasitics. Global routing then had no
+overflow (21.7% of the resources used, M7 7%), but on its parasitics setup
+missed by 2,926 ps before repair and 1,014 ps after it::
+
+  1   121.7   29.0   71.4  258.9 ^ wire3898/Y (BUFx12f_ASAP7_75t_SL)
+  1     6.1   85.7  804.4 1063.3 ^ u_clock.u_core_mux/Y (AO22x2_ASAP7_75t_R)
+
+The net from ``wire3898`` to the core mux spans 103 um but carries 121.7 fF,
+about 640 um of wire: the global route detours around the crowded north
+channel, on the clock trunk and on data nets alike. Over a partition the top
+has only M7, which is vertical, so every horizontal wire must stay in a
+12 um channel. The hold buffers that the tree's skew calls for fill the same
+channel. Both are open; this pass routes the top as it stands, so that its
+sign-off run shows the real violations.
+
+A study run balanced each leaf of the core tree to the latest leaves with
+delay buffers in front of its driver (2,212 buffers, leaves 1,179 to 1,215 ps
+at the slow corner): hold repair then took 5,960 plus 139 buffers, but setup
+after the tree was -74 ps and its global route needed extra iterations to
+clear overflow, so it was not taken into the flow.
+
 Not run or not checked in this pass is listed in ``signoff/pending``.

@@ -21,6 +21,10 @@ top-1    rse_top      clock tree  n/r       n/r       -870       81           n/
 top-2    rse_top      clock tree  -35.9     -114.1    -848.4     0            n/r      729 hold buffers
 top-3    rse_top      clock tree  -642.1    -42,695   -398.2     see record   n/r      2,242 hold buffers
 top-3    rse_top      route       -691.3    -38,528   -440.0     0            47       killed at iteration 6 (memory)
+full-3   rse_lane     sign-off    +27.6     0         +5.7       0            0        22,880 (3,355)
+full-3   rse_capture  sign-off    +6.3      0         +6.7       0            0        30,005 (4,380)
+top-4    rse_top      clock tree  +6.6      0         +3.8       n/r          n/r      11,763 hold buffers
+top-4    rse_top      global rt.  -1,014.4  -124,245  -906.9 SS  0            n/r      after repair
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. Records: Trial placement (trial_placement.rst),

@@ -8,7 +8,7 @@ rse_capture,core_area_um2,28761.7
 rse_capture,die_area_um2,29021.3
 rse_capture,excepted_endpoints,0
 rse_capture,exceptions,5
-rse_capture,hold_slack_ns,-0.006079
+rse_capture,hold_slack_ns,0.006715
 rse_capture,period_ns,1
 rse_capture,power_mw,94.5701
 rse_capture,setup_slack_ns,0.006332

@@ -58,6 +58,13 @@ name = ["scan_out*"]
 modes = ["func", "mbist"]
 output_ns = [0.0, 0.4]
 
+# Inputs from the top's registers keep their 20 ps registered minimum in
+# shift too, as in the lane
+[[timing.port]]
+name = ["rst_n", "mbist_en", "mbist_start", "mbist_sel*", "link_hold", "sched_start"]
+modes = ["shift"]
+input_ns = [0.02, 4.0]
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
