@@ -10,13 +10,16 @@ all 32 macros and scan.
 
 ![Routed remap-lane partition](runs/pictures/rse_lane_final.png)
 
+![Routed capture partition](runs/pictures/rse_capture_final.png)
+
 **Status: not signed off.** Every level has been taken through scan stitch, clock tree and
-routing by `make` (first full pass, recorded in `runs/`). The lane is routed and meets setup and
-hold in every mode at every corner with extracted parasitics, but misses the IR-drop limit and
-has two DRC markers. The capture's third routing run ended at 14 router markers and its ECO was rerouting when
-this state was recorded, and the top's first detailed routing was killed for want of memory at 47 violations, so
-neither has a final database or a sign-off run yet. `signoff/pending` lists every
-open item with its figure.
+routing by `make` (first full pass, recorded in `runs/`). The lane and the capture are routed
+with no DRC marker and meet setup and hold in every mode at every corner with extracted
+parasitics; their sign-off runs (full-3) are OPEN: the lane misses the IR-drop limit by 0.12
+points and the typical-corner clock slew limit on 7 pins, and the capture misses the slew
+limit by 3 ps on 7 pins. The top misses setup by about 1 ns on its global route's parasitics,
+because its routes detour around the crowded north channel; see `runs/` for its state.
+`signoff/pending` lists every open item with its figure.
 
 **RTL freeze** is declared at commit 747ebec. After it an RTL change needs a reason from a report,
 a review or a failing test, written in its commit and in `runs/`.
@@ -28,20 +31,20 @@ the kit's typical-only estimates, so every SRAM timing figure is an estimate.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup and hold in every mode, slow and fast corners, extracted | >= 0 | lane: setup +23.7 ps, hold +4.8 ps (all modes); capture and top: see below | sign-off run of the lane, full-2 | lane met; capture, top open |
+| Setup and hold in every mode, slow and fast corners, extracted | >= 0 | lane: setup +27.6 ps, hold +5.7 ps; capture: setup +6.3 ps, hold +6.7 ps (all modes); top: setup -1,014 ps on global-route parasitics | sign-off runs full-3; top-4 | lane, capture met; top missed |
 | Sustained throughput | <= 320 cycles per die | 281 cycles per die average, worst gap 318 | bench `+test=workload` | met |
 | MBIST march, all 32 macros | < 6,000 cycles | 2,626 cycles | bench `+test=mbist` | met |
-| SRAM path margin (requirement 8) | 25 ps beyond uncertainty | lane 174.1 ps; capture and flat not run | `scripts/flat_timing.py` on the lane's sign-off run | lane met; rest open |
-| Cells as placed (before the clock tree) | about 120,000 | lane 18,188 (x4), capture 23,685, top see runs | full pass | open until the top is placed again |
-| Utilization | 52% capture, 54% lane | lane 53.9% placed, 57.3% final; capture 52.6% placed | full pass | final lane over by 0.3 points beyond the 3-point band |
+| SRAM path margin (requirement 8) | 25 ps beyond uncertainty | lane 170.5 ps, capture 76.3 ps; flat not run | `scripts/flat_timing.py` on the full-3 sign-off runs | partitions met; flat open |
+| Cells as placed (before the clock tree) | about 120,000 | lane 18,188 (x4), capture 23,685, top see runs; final: lane 22,880, capture 30,005 | full pass | open until the top is placed again |
+| Utilization | 52% capture, 54% lane | lane 57.2% final; capture 54.6% final | full-3 | capture met; lane over by 0.2 points beyond the 3-point band |
 | Strip aspect ratio | 5:1 | 707.3 x 143.6 um (4.92:1); lane 98.7 x 120.2 um, capture 241.5 x 120.2 um | full pass | met |
-| Scan chains | <= 48, each < 700 flops | 48: top 11 x 559, capture 9 x 636, lane 7 x 487; shift simulation passes on the final lane netlist | chain check, `make sim-scan-rse_lane` | lane met; engine open |
-| SLVT share | <= 35% of cells | lane 10.4% final; capture 13.9%, top 4.3% placed | `scripts/check_targets.py` | met so far |
-| Static IR drop | 1% per partition, 2% top | lane 2.31% (VSS) at the result SRAMs | sign-off run of the lane | missed |
-| DRC, LVS | no class beyond a stock block's | lane: LVS clean, 2 M5.S.2 markers | sign-off run of the lane | missed |
-| Flat timing across both levels | >= 0 in every mode | not run (needs the top's and the capture's sign-off runs) | | open |
+| Scan chains | <= 48, each < 700 flops | 48: top 11 x 559, capture 9 x 636, lane 7 x 487; shift simulation passes on the final lane and capture netlists | chain check, `make sim-scan-LEVEL` | partitions met; engine open |
+| SLVT share | <= 35% of cells | lane 10.3%, capture 11.1% final; top 4.3% placed | `scripts/check_targets.py` | met so far |
+| Static IR drop | 1% per partition, 2% top | lane 1.12% (VSS) at a result SRAM; capture 0.76% | sign-off runs full-3 | capture met; lane missed |
+| DRC, LVS | no class beyond a stock block's | lane and capture: no marker, LVS clean | sign-off runs full-3 | partitions met; top open |
+| Flat timing across both levels | >= 0 in every mode | not run (needs the top's sign-off run) | | open |
 | Testbench on RTL | 12 runs pass, coverage 90% | 12 of 12; lines 99.4%, branches 99.4%; mutants 100% of 30, 85% of 20 in control logic | sign-off `--only lock,design,bench,coverage,mutants` | met |
-| Testbench on netlists | every run from three random starts and ones | lane's synthesized and final netlists pass | sign-off run of the lane | lane met |
+| Testbench on netlists | every run from three random starts and ones | lane's and capture's synthesized and final netlists pass | sign-off runs full-3 | partitions met |
 
 ## Test command
 
