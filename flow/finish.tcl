@@ -24,6 +24,12 @@ foreach library [[ord::get_db] getLibs] {
 if {[llength $fillers] == 0} {
   error "no filler masters in the loaded libraries"
 }
+# Placement blockages served the placer only. The top's keep-out in the south
+# channel under the capture would otherwise leave its rows empty; its taps
+# were taken out at the floorplan and are not put back (listed as open).
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement -prefix FILLER_ $fillers
 global_connect
 check_placement -verbose

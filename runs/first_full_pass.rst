@@ -255,4 +255,22 @@ at the slow corner): hold repair then took 5,960 plus 139 buffers, but setup
 after the tree was -74 ps and its global route needed extra iterations to
 clear overflow, so it was not taken into the flow.
 
+The top's detailed routing (top-4) ran alone at 4 threads and peaked at
+12.8 GB, at 20 minutes for each early iteration and 5 to 10 for the late ones
+(17,606, 3,900, 3,474, 845, 312, 201, 180, 168, 148, 114, 107, 67, 64, 64, 15,
+13, 13 violations). It stopped at the sixteenth iteration with 11 shorts and
+2 spacing markers. On its extracted parasitics, with the slow corner loaded::
+
+  slow setup_worst_slack_ps -950.0     slow hold_worst_slack_ps -830.9
+  total_negative_setup_slack_ps -93737.3
+  ECO: 258 slew or capacitance misses before
+
+The ECO stage passes the top through in this pass (see above). Fill then left
+the rows under the capture's south-channel keep-out empty, since the
+keep-out, a placement blockage, still stood; fill now removes placement
+blockages first. The taps that the floorplan took out of that keep-out are not
+put back.
+
+.. image:: pictures/rse_top_route.png
+
 Not run or not checked in this pass is listed in ``signoff/pending``.

@@ -25,6 +25,7 @@ full-3   rse_lane     sign-off    +27.6     0         +5.7       0            0 
 full-3   rse_capture  sign-off    +6.3      0         +6.7       0            0        30,005 (4,380)
 top-4    rse_top      clock tree  +6.6      0         +3.8       n/r          n/r      11,763 hold buffers
 top-4    rse_top      global rt.  -1,014.4  -124,245  -906.9 SS  0            n/r      after repair
+top-4    rse_top      route       -950.0    -93,737   -830.9 SS  0            13       16 iterations, 12.8 GB
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. Records: Trial placement (trial_placement.rst),
