@@ -273,4 +273,31 @@ put back.
 
 .. image:: pictures/rse_top_route.png
 
+Sign-off run of the top (top-4)
+-------------------------------
+
+``signoff run signoff/rse_top.toml --record`` on the routed top (21 minutes at
+12 cores)::
+
+  SIGNOFF FAIL rse_top (not signed off): 10 passed
+  setup/func/SS: -0.94996 ns, u_readout.lane[0]_reg/QN to u_readout.selected_word[17]_reg/D; 1185 of 14688 endpoints miss
+  hold/func/SS: -0.83087 ns, u_reduce.wire_stage[0][34]_reg/QN to entry_summary[93]_reg/D; 1969 of 14638 endpoints miss
+  slew/func/SS: 252 pins over; worst wire3909/A 2.259 ns (at most 0.32)
+  port_skew/func/SS/clk: 0.71116 ns (at most 0.05), res_data[1]_reg/CLK at 2.532, mean 1.821
+  drop/VSS: 5.7401 % (at most 2), 40.2 mV at u_capture (353.619, 67.79)
+  gds/cells: 4 cells differ between the GDS and the database: u_lane0 (rse_lane) is not at its place in the GDS
+
+The timing misses are those of the global route above. The GDS writer places
+the two mirrored lanes with their origin at the DEF location instead of at
+their east edge, so the front-end DRC rules fire where they overlap the top's
+cells and LVS fails; that is a fault of ``flow/gds.py``, not yet mended.
+Design, bench, coverage, mutants, constraints, exceptions and the size goals
+pass. The flat run of ``scripts/flat_timing.py`` on the three sign-off runs
+gives setup -950.0 ps and hold -830.9 ps in func at the slow corner, -507.2 ps
+and -815.2 ps on paths that cross a level boundary, and 76.3 ps of SRAM path
+margin. The scan shift simulation passes all 48 chains of the engine's final
+netlists in 702 shift cycles. ``scripts/check_targets.py`` and
+``scripts/check_floorplan.py`` pass on the top's final database (6.2% SLVT,
+aspect 4.92).
+
 Not run or not checked in this pass is listed in ``signoff/pending``.

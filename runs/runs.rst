@@ -26,6 +26,7 @@ full-3   rse_capture  sign-off    +6.3      0         +6.7       0            0 
 top-4    rse_top      clock tree  +6.6      0         +3.8       n/r          n/r      11,763 hold buffers
 top-4    rse_top      global rt.  -1,014.4  -124,245  -906.9 SS  0            n/r      after repair
 top-4    rse_top      route       -950.0    -93,737   -830.9 SS  0            13       16 iterations, 12.8 GB
+top-4    rse_top      sign-off    -950.0    -96,062   -830.9 SS  0            13       34,443 (4,874)
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. Records: Trial placement (trial_placement.rst),

@@ -17,8 +17,9 @@ routing by `make` (first full pass, recorded in `runs/`). The lane and the captu
 with no DRC marker and meet setup and hold in every mode at every corner with extracted
 parasitics; their sign-off runs (full-3) are OPEN: the lane misses the IR-drop limit by 0.12
 points and the typical-corner clock slew limit on 7 pins, and the capture misses the slew
-limit by 3 ps on 7 pins. The top misses setup by about 1 ns on its global route's parasitics,
-because its routes detour around the crowded north channel; see `runs/` for its state.
+limit by 3 ps on 7 pins. The top is routed to GDS and its sign-off run (top-4) fails: setup -950 ps and hold
+-831 ps from route detours around the crowded north channel and the tree's skew, IR drop 5.7%,
+and a GDS that misplaces the two mirrored lanes; see `runs/`.
 `signoff/pending` lists every open item with its figure.
 
 **RTL freeze** is declared at commit 747ebec. After it an RTL change needs a reason from a report,
@@ -42,7 +43,7 @@ the kit's typical-only estimates, so every SRAM timing figure is an estimate.
 | SLVT share | <= 35% of cells | lane 10.3%, capture 11.1% final; top 4.3% placed | `scripts/check_targets.py` | met so far |
 | Static IR drop | 1% per partition, 2% top | lane 1.12% (VSS) at a result SRAM; capture 0.76% | sign-off runs full-3 | capture met; lane missed |
 | DRC, LVS | no class beyond a stock block's | lane and capture: no marker, LVS clean | sign-off runs full-3 | partitions met; top open |
-| Flat timing across both levels | >= 0 in every mode | not run (needs the top's sign-off run) | | open |
+| Flat timing across both levels | >= 0 in every mode | func slow: setup -950.0 ps, hold -830.9 ps; SRAM margin 76.3 ps | `make flat-timing` on the full-3 and top-4 sign-off runs | missed |
 | Testbench on RTL | 12 runs pass, coverage 90% | 12 of 12; lines 99.4%, branches 99.4%; mutants 100% of 30, 85% of 20 in control logic | sign-off `--only lock,design,bench,coverage,mutants` | met |
 | Testbench on netlists | every run from three random starts and ones | lane's and capture's synthesized and final netlists pass | sign-off runs full-3 | partitions met |
 
