@@ -60,6 +60,8 @@ endef
 SETUP_CORNERS_rse_lane := slow fast
 SETUP_CORNERS_rse_capture := slow fast
 SETUP_CORNERS_rse_top := slow
+# The top's ECO repairs hold, so it loads both corners (flow/eco.tcl)
+ECO_CORNERS_rse_top := slow fast
 
 define level_rules
 synth-$(1): $(BUILD)/$(1)/synth/1_synth.v
@@ -116,7 +118,7 @@ $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/stamps/route.sha
 $(BUILD)/$(1)/stamps/eco.sha: flow/setup.tcl flow/eco.tcl $(BUILD)/$(1)/7_route.odb $$(SDC_$(1)) FORCE
 	$$(hash_inputs)
 $(BUILD)/$(1)/8_eco.odb: $(BUILD)/$(1)/stamps/eco.sha
-	$$(call run_stage,$(1),flow/eco.tcl,$(BUILD)/$(1)/7_route.odb,$$@,$$(SETUP_CORNERS_$(1)))
+	$$(call run_stage,$(1),flow/eco.tcl,$(BUILD)/$(1)/7_route.odb,$$@,$$(or $$(ECO_CORNERS_$(1)),$$(SETUP_CORNERS_$(1))))
 
 scan-$(1): $(BUILD)/$(1)/5_scan.odb
 cts-$(1): $(BUILD)/$(1)/6_cts.odb

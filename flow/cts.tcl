@@ -37,6 +37,140 @@ if {$level eq "rse_top"} {
     -sink_clustering_enable -balance_levels -repair_clock_nets
 }
 
+# Clock wires around the partitions
+# At the top the partitions stand the full height of the core, and above them
+# only M7 is free for signals, which runs north to south. A clock net whose
+# driver and sinks lie in different channels between partitions is routed
+# down its channel, along the south or north channel and up again, while the
+# tree builder estimates the straight line across the partition. In top-5 a
+# level-5 net of the register tree so ran 263 um for a 138 um bounding box
+# (69 fF): its leaf buffers saw a 470 ps edge at the slow corner and came
+# 200 ps late at the fast one, which caused the worst hold misses. Each such
+# group of sinks gets its own chain of repeaters along the channels' path, at
+# most 120 um apart, so that the estimate is the route and every wire is short.
+if {$level eq "rse_top"} {
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $partition_masters} {
+      set box [$inst getBBox]
+      lappend partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set partitions [lsort -integer -index 0 $partitions]
+  set die [$block getCoreArea]
+  set band_low [tcl::mathfunc::min {*}[lmap p $partitions {lindex $p 1}]]
+  set band_high [tcl::mathfunc::max {*}[lmap p $partitions {lindex $p 3}]]
+  set south_y [expr {([$die yMin] + $band_low) / 2}]
+  set north_y [expr {($band_high + [$die yMax]) / 2}]
+  # Vertical channels: from the core's west edge to the first partition,
+  # between neighbours, and from the last partition to the east edge
+  set channel_edges [list [$die xMin]]
+  foreach p $partitions {
+    lappend channel_edges [lindex $p 0] [lindex $p 2]
+  }
+  lappend channel_edges [$die xMax]
+  set tolerance [expr {round(0.5 * $dbu)}]
+
+  # The channel of a point: S or N for the horizontal channels, the index of
+  # the vertical channel, or P over a partition (a partition's own pin)
+  proc channel_of {x y} {
+    if {$y <= $::band_low + $::tolerance} {
+      return S
+    }
+    if {$y >= $::band_high - $::tolerance} {
+      return N
+    }
+    foreach {west east} $::channel_edges {
+      if {$x >= $west - $::tolerance && $x <= $east + $::tolerance} {
+        return [expr {[lsearch $::channel_edges $west] / 2}]
+      }
+    }
+    return P
+  }
+  proc channel_centre {index} {
+    return [expr {([lindex $::channel_edges [expr {2 * $index}]] + [lindex $::channel_edges [expr {2 * $index + 1}]]) / 2}]
+  }
+
+  set repeater_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set repeater_reach [expr {round(120.0 * $dbu)}]
+  set detour_limit [expr {round(25.0 * $dbu)}]
+  set repeaters 0
+  proc add_repeater {input x y} {
+    set block [ord::get_db_block]
+    set name clkrep_$::repeaters
+    incr ::repeaters
+    set buffer [odb::dbInst_create $block $::repeater_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    set master $::repeater_master
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    return $net
+  }
+
+  # Nets of the tree, breadth first from the clock wrapper's outputs, so that
+  # a repeater's own net is looked at after the net that feeds it
+  set queue {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getFirstOutput] ne "NULL"} {
+      lappend queue $net
+    }
+  }
+  set rerouted 0
+  foreach net $queue {
+    set driver [$net getFirstOutput]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set from [channel_of $driver_x $driver_y]
+    if {!$found || $from in {S N P}} {
+      continue
+    }
+    # Sinks in another vertical channel, by channel and by the horizontal
+    # channel that gives the shorter path
+    set groups [dict create]
+    set worst 0
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      lassign [$sink getAvgXY] found x y
+      set to [channel_of $x $y]
+      if {!$found || $to in [list S N P $from]} {
+        continue
+      }
+      set south [expr {$driver_y + $y - 2 * $south_y}]
+      set north [expr {2 * $north_y - $driver_y - $y}]
+      set detour [expr {min($south, $north) - abs($driver_y - $y)}]
+      if {$detour <= $detour_limit} {
+        continue
+      }
+      set worst [expr {max($worst, $detour)}]
+      dict lappend groups [list $to [expr {$south <= $north ? $south_y : $north_y}]] $sink
+    }
+    dict for {key sinks} $groups {
+      lassign $key to level_y
+      set input $net
+      set input [add_repeater $input $driver_x $level_y]
+      set target_x [channel_centre $to]
+      set steps [expr {int(ceil(abs($target_x - $driver_x) / double($repeater_reach)))}]
+      for {set step 1} {$step <= $steps} {incr step} {
+        set x [expr {round($driver_x + ($target_x - $driver_x) * double($step) / $steps)}]
+        set input [add_repeater $input $x $level_y]
+      }
+      foreach sink $sinks {
+        $sink disconnect
+        $sink connect $input
+      }
+      incr rerouted
+      puts [format "CTS: %d sinks of %s in channel %s reached along y %.1f um by %d repeaters (detour %.1f um)" \
+        [llength $sinks] [$net getName] $to [expr {double($level_y) / $dbu}] [expr {$steps + 1}] \
+        [expr {double($worst) / $dbu}]]
+    }
+  }
+  puts "CTS: $rerouted sink groups rerouted around the partitions with $repeaters repeaters"
+}
+
 # Leaf buffers of the tree below a net: the tree's buffers whose output drives
 # a flop's clock pin. Clock gates are not leaves, and the ungated flops hang
 # below a chain of delay buffers that balances them against the gates.

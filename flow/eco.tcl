@@ -89,20 +89,99 @@ proc crowded_pins {block clearance} {
 lassign [crowded_pins $block $pin_clearance] strap_boxes crowded
 puts "ECO: [llength $crowded] pins crowd a supply strap or a macro"
 
-# A clean database passes through unchanged. The top's hold is read with
-# the fast corner alone after the tree (flow/hold.tcl) and by sign-off, since
-# with both corners loaded the divided clocks show misses that neither has.
-#
-# The top's database passes through. A hold repair here with both corners
-# loaded (the AXI clocks' hold left out) put 5,128 hold buffers over every
-# channel of top-5, and with the neighbours of every changed cell that
-# marked 32,807 of its 38,842 nets for rerouting, a full detailed route.
+# The top loads both corners, so that hold is repaired without breaking
+# setup. With both loaded the timer gives the divided AXI clocks the slow
+# corner's latency up to the divider at the fast corner too, and shows hold
+# misses on AXI paths that neither corner has alone, so the AXI clocks' hold
+# is left out of this session, as in the first hold session after the tree
+# (flow/hold.tcl). Sign-off reads it one corner at a time.
 if {$level eq "rse_top"} {
-  puts "ECO: the top passes through unchanged"
-  write_db $::env(OUTPUT)
-  exit
+  set axi_clocks [get_clocks {axi_clk s_axi_aclk}]
+  set_false_path -hold -from $axi_clocks
+  set_false_path -hold -to $axi_clocks
+  set hold_slack [sta::worst_slack_cmd min]
+  puts [format "ECO: worst hold %.1f ps without the AXI clocks" [expr {1e12 * $hold_slack}]]
 }
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0 && [llength $crowded] == 0} {
+
+# Partition clock pins
+# The tree balanced each partition's clock pin on the placement's wire
+# estimate. Routed, the capture's pin in top-5 came about 85 ps earlier than
+# estimated against the registers around it: the fail link into it missed
+# setup by 56 ps while its broadcast words out of it missed hold at the top.
+# A pin whose worst setup slack on its inputs is negative and below that on
+# its outputs gets delay buffers in front of it, one at a time, while that
+# levels the two.
+set partition_delays 0
+if {$level eq "rse_top"} {
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  proc pin_slacks {inst} {
+    set name [$inst getName]
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match scan_* $pin] || $pin eq "test_mode"} {
+        continue
+      }
+      set slack [get_property [get_pins $name/$pin] slack_max]
+      if {$slack eq "INF" || $slack eq "-INF"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        lappend inputs $slack
+      } else {
+        lappend outputs $slack
+      }
+    }
+    if {$inputs eq {} || $outputs eq {}} {
+      return {}
+    }
+    return [list [tcl::mathfunc::min {*}$inputs] [tcl::mathfunc::min {*}$outputs]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partition_masters} {
+      continue
+    }
+    set name [$inst getName]
+    lassign [pin_slacks $inst] into out_of
+    if {$into eq ""} {
+      continue
+    }
+    puts [format "ECO: %s worst setup slack %.1f ps into, %.1f ps out of" $name $into $out_of]
+    for {set added 0} {$into < 0 && $added < 12} {incr added} {
+      set clock_pin [$inst findITerm clk]
+      set before_arrival [get_property [get_pins $name/clk] arrival_max_rise]
+      set net [$clock_pin getNet]
+      set buffer [odb::dbInst_create $block $delay_master clkdelay_eco_${name}_$added]
+      set box [$clock_pin getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
+      set delayed [odb::dbNet_create $block [$buffer getName]_net]
+      $delayed setSigType CLOCK
+      $clock_pin disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed
+      $clock_pin connect $delayed
+      set step [expr {[get_property [get_pins $name/clk] arrival_max_rise] - $before_arrival}]
+      lassign [pin_slacks $inst] new_into new_out_of
+      # The buffer stays only while the outputs keep more slack than the inputs
+      if {$new_out_of < $new_into} {
+        $clock_pin disconnect
+        $clock_pin connect $net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $delayed
+        break
+      }
+      set into $new_into
+      set out_of $new_out_of
+      incr partition_delays
+      puts [format "ECO: %s clock pin %.1f ps later, setup slack %.1f ps into, %.1f ps out of" $name $step $into $out_of]
+    }
+  }
+}
+
+if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0 && [llength $crowded] == 0 && $partition_delays == 0} {
   puts "ECO: nothing to repair"
   write_db $::env(OUTPUT)
   exit
@@ -120,7 +199,7 @@ foreach inst [$block getInsts] {
 # the capture's full-3 SRAMs unfixed).
 set locked_here {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match clkdelay_eco_* [$inst getName]]} {
     $inst setPlacementStatus LOCKED
     lappend locked_here [$inst getName]
   }
@@ -132,6 +211,16 @@ repair_design -slew_margin 5 -cap_margin 5
 if {$level ne "rse_top"} {
   repair_timing {*}$setup_repair_options
   repair_timing -hold -hold_margin 10 -repair_tns 100
+} else {
+  # No setup repair at the top, whose AXI setup reads wrong with both corners
+  # loaded (see above). Hold buffers are capped at 3% of the cells, since the
+  # top's wires are redrawn around every new cell: top-5's 5,128 buffers
+  # would have redrawn 32,807 of its 38,842 nets.
+  # The repair stops with an error at the cap (RSZ-0060); the buffers that it
+  # has put in stay, and sign-off reads what is left.
+  if {[catch {repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 3} message]} {
+    puts "ECO: hold repair stopped: $message"
+  }
 }
 detailed_placement
 foreach name $locked_here {
