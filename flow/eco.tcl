@@ -92,15 +92,19 @@ puts "ECO: [llength $crowded] pins crowd a supply strap or a macro"
 # The top loads both corners, so that hold is repaired without breaking
 # setup. With both loaded the timer gives the divided AXI clocks the slow
 # corner's latency up to the divider at the fast corner too, and shows hold
-# misses on AXI paths that neither corner has alone, so the AXI clocks' hold
-# is left out of this session, as in the first hold session after the tree
-# (flow/hold.tcl). Sign-off reads it one corner at a time.
+# misses on AXI paths that neither corner has alone, and setup misses of up
+# to 230 ps, so the AXI clocks' paths are left out of this session, as their
+# hold is in the first hold session after the tree (flow/hold.tcl). Sign-off
+# reads them one corner at a time (top-5: setup
+# +0.48 ns, hold +8.8 ps at the worst).
 if {$level eq "rse_top"} {
   set axi_clocks [get_clocks {axi_clk s_axi_aclk}]
-  set_false_path -hold -from $axi_clocks
-  set_false_path -hold -to $axi_clocks
+  set_false_path -from $axi_clocks
+  set_false_path -to $axi_clocks
+  set setup_slack [sta::worst_slack_cmd max]
   set hold_slack [sta::worst_slack_cmd min]
-  puts [format "ECO: worst hold %.1f ps without the AXI clocks" [expr {1e12 * $hold_slack}]]
+  puts [format "ECO: worst setup %.1f ps, worst hold %.1f ps without the AXI clocks" \
+    [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
 }
 
 # Partition clock pins
@@ -212,10 +216,11 @@ if {$level ne "rse_top"} {
   repair_timing {*}$setup_repair_options
   repair_timing -hold -hold_margin 10 -repair_tns 100
 } else {
-  # No setup repair at the top, whose AXI setup reads wrong with both corners
-  # loaded (see above). Hold buffers are capped at 3% of the cells, since the
+  # Setup first, as at the partitions, without the AXI paths (see above).
+  # Hold buffers are capped at 3% of the cells, since the
   # top's wires are redrawn around every new cell: top-5's 5,128 buffers
   # would have redrawn 32,807 of its 38,842 nets.
+  repair_timing {*}$setup_repair_options
   # The repair stops with an error at the cap (RSZ-0060); the buffers that it
   # has put in stay, and sign-off reads what is left.
   if {[catch {repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 3} message]} {
