@@ -16,6 +16,9 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
 CHECK_SETUP ?= stop
+# TOP_ECO=1 runs the top's timing repair in the ECO stage (flow/eco.tcl);
+# without it the top's ECO passes the routed database through.
+TOP_ECO ?= 0
 SIGNOFF ?= signoff
 export FLOW_HOME ?= /opt/orfs/flow
 export QT_QPA_PLATFORM := offscreen
@@ -51,7 +54,7 @@ endef
 # openroad stage: level, script, input, output
 define run_stage
 @mkdir -p $(BUILD)/$(1)/logs
-CHECK_SETUP=$(CHECK_SETUP) STOP_AFTER=$(STOP_AFTER) LEVEL=$(1) INPUT=$(3) OUTPUT=$(4) SDC_FILES="$(SDC_$(1))" CORNERS="$(5)" \
+CHECK_SETUP=$(CHECK_SETUP) STOP_AFTER=$(STOP_AFTER) TOP_ECO=$(TOP_ECO) LEVEL=$(1) INPUT=$(3) OUTPUT=$(4) SDC_FILES="$(SDC_$(1))" CORNERS="$(5)" \
   $(OPENROAD) -threads $(or $(THREADS_$(1)),$(THREADS)) -no_splash -exit -log $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log $(2)
 @! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log \
   || { echo "Constraints name objects that do not exist"; false; }

@@ -48,17 +48,18 @@ functional use.
 
 The link budgets count from the mean clock arrival at the engine's link port
 registers, and the neighbours balance their own clocks against it. On the
-routed top of the second pass (sign-off run top-5) that latency was:
+routed top of the third pass (sign-off run top-6, before its ECO) that
+latency was:
 
 ======  ===========  ===========
 Corner  Mean (ns)    Latest (ns)
 ======  ===========  ===========
-Slow    1.018        1.133
-Typ     0.799        0.910
-Fast    0.678        0.788
+Slow    0.974        1.069
+Typ     0.763        0.849
+Fast    0.646        0.728
 ======  ===========  ===========
 
-The latest register (``die_out_seen_reg``) lies 0.115 ns after the mean,
+The latest register (``axi_in_reset_reg``) lies 0.095 ns after the mean,
 against a port skew limit of 0.05 ns, so these figures will move when the
 top's tree is balanced (see below).
 
@@ -175,8 +176,8 @@ Open items
 ================================  ==============================================================
 Item                              Status
 ================================  ==============================================================
-Clock latency at the link port    Measured on top-5 (above). The port skew at the link port
-registers                         registers is 0.115 ns against 0.05 ns, so the latency is not
+Clock latency at the link port    Measured on top-6 (above). The port skew at the link port
+registers                         registers is 0.095 ns against 0.05 ns, so the latency is not
                                   yet final.
 Scan chain lengths                48 chains: 11 of 559 and 560 flops in the top, 9 of 635 and
                                   636 in the capture, 7 of 486 and 487 in each lane.

@@ -304,6 +304,19 @@ about 360 um to it, and the tree is rooted there and balanced against the
 partitions' own insertion delays. With ``test_mode`` high the wrapper selects
 ``scan_clk`` for all registers and bypasses the divider.
 
+The partitions stand the full height of the top's core, and above them only
+M7, which runs north to south, is free for signals. A clock net whose driver
+and sinks lie in different channels between partitions is therefore routed
+down its channel, along the south or north channel and up again, while the
+tree builder estimates a straight line across the partition. In the top-5
+layout three such nets ran up to 263 um for a 138 um bounding box, which gave
+their leaf buffers a 470 ps edge and caused the worst hold misses at the
+top. The tree stage now gives each group of sinks that would be reached so
+its own chain of BUFx12f repeaters along the channels' path, at most 120 um
+apart, before the tree is balanced. In the top-6 layout no net of the
+register tree runs more than 29 um beyond its bounding box, and no clock
+leaf buffer misses the slew limit.
+
 The AXI4-Lite fabric is clocked by the forwarded ``s_axi_aclk`` and sees the
 divider's phase at the boundary. No partition port is on the divided clock,
 because AXI signals that cross into the core are registered in the top on

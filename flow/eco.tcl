@@ -107,6 +107,19 @@ if {$level eq "rse_top"} {
     [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}]]
 }
 
+# The top's repair runs only with TOP_ECO=1. On top-6 it delayed the
+# capture's clock pin by 88 ps, which made the 512 fail_data inputs' hold
+# 88 ps worse, reached its cap of 1,215 hold buffers with most of 1,603
+# endpoints still short, and marked 12,514 nets for rerouting; detailed
+# routing stood at 61 markers after seven iterations and 1 h 30 min and was
+# stopped. Without it the top passes through, and make builds the
+# signed-off top-6 layout.
+if {$level eq "rse_top" && !([info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "1")} {
+  puts "ECO: the top passes through unchanged (TOP_ECO is not 1)"
+  write_db $::env(OUTPUT)
+  exit
+}
+
 # Partition clock pins
 # The tree balanced each partition's clock pin on the placement's wire
 # estimate. Routed, the capture's pin in top-5 came about 85 ps earlier than

@@ -33,7 +33,11 @@ top-4s   rse_top      global rt.  -134.6    -2,162    -81.7 SS   0            n/
 top-5    rse_top      global rt.  -7.8      -7.8      -83.0 SS   0            n/r      after repair
 top-5    rse_top      route       -22.1     -46.3     -70.5 SS   0            6        16 iterations, 29.9 GB, 8 threads
 top-5    rse_top      sign-off    -55.7     see rec.  -108.7     0            2        34,150 (4,776), before the ECO
+top-6    rse_top      clock tree  -49.5     -49.5     +12.8 SS   n/r          n/r      12 channel repeaters
+top-6    rse_top      route       -56.6     -95.0     -23.5 SS   0            5        16 iterations, 35.1 GB, 8 threads
+top-6    rse_top      sign-off    -48.0     -86.4     -58.6      0            5        33,695 (4,747), before the ECO
+top-6    rse_top      ECO         n/r       n/r       n/r        n/r          61       stopped in detailed routing
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full
-pass and Second pass.
+pass, Second pass and Third pass.
