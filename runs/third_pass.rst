@@ -154,6 +154,13 @@ loader's high-data registers. The two shorts are router markers left at the
 end of detailed routing (5 markers), which the sign-off's LVS reads as shorts.
 The record check fails only because the recorded hold figure is top-5's.
 
+The same layout, built with ``make`` in ``build/`` (the top's ECO passing
+through), was then signed off with ``signoff run signoff/rse_top.toml --out
+build/signoff/rse_top --record``, with the two shorts listed as pending,
+and gave the same figures::
+
+  SIGNOFF OPEN rse_top (not signed off): 24 passed; open: routing, lvs, slack, clocks, electrical
+
 Own checks on top-6
 -------------------
 
