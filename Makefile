@@ -63,7 +63,9 @@ endef
 SETUP_CORNERS_rse_lane := slow fast
 SETUP_CORNERS_rse_capture := slow fast
 SETUP_CORNERS_rse_top := slow
-# The top's ECO repairs hold, so it loads both corners (flow/eco.tcl)
+# The top's repair after global routing and its ECO repair hold, so they
+# load both corners (flow/route.tcl, flow/eco.tcl)
+ROUTE_CORNERS_rse_top := slow fast
 ECO_CORNERS_rse_top := slow fast
 
 define level_rules
@@ -113,12 +115,12 @@ $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
 	$(if $(filter rse_top,$(1)),$$(call run_stage,$(1),flow/hold.tcl,$(BUILD)/$(1)/6_cts_hold.odb,$(BUILD)/$(1)/6_cts_axi.odb,fast))
 	$(if $(filter rse_top,$(1)),$$(call run_stage,$(1),flow/hold.tcl,$(BUILD)/$(1)/6_cts_axi.odb,$$@,slow))
 
-$(BUILD)/$(1)/stamps/route.sha: flow/setup.tcl flow/route.tcl $(BUILD)/$(1)/6_cts.odb $$(SDC_$(1)) FORCE
+$(BUILD)/$(1)/stamps/route.sha: flow/setup.tcl flow/route.tcl flow/clock_pins.tcl $(BUILD)/$(1)/6_cts.odb $$(SDC_$(1)) FORCE
 	$$(hash_inputs)
 $(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/stamps/route.sha
-	$$(call run_stage,$(1),flow/route.tcl,$(BUILD)/$(1)/6_cts.odb,$$@,$$(SETUP_CORNERS_$(1)))
+	$$(call run_stage,$(1),flow/route.tcl,$(BUILD)/$(1)/6_cts.odb,$$@,$$(or $$(ROUTE_CORNERS_$(1)),$$(SETUP_CORNERS_$(1))))
 
-$(BUILD)/$(1)/stamps/eco.sha: flow/setup.tcl flow/eco.tcl $(BUILD)/$(1)/7_route.odb $$(SDC_$(1)) FORCE
+$(BUILD)/$(1)/stamps/eco.sha: flow/setup.tcl flow/eco.tcl flow/clock_pins.tcl $(BUILD)/$(1)/7_route.odb $$(SDC_$(1)) FORCE
 	$$(hash_inputs)
 $(BUILD)/$(1)/8_eco.odb: $(BUILD)/$(1)/stamps/eco.sha
 	$$(call run_stage,$(1),flow/eco.tcl,$(BUILD)/$(1)/7_route.odb,$$@,$$(or $$(ECO_CORNERS_$(1)),$$(SETUP_CORNERS_$(1))))
