@@ -2,16 +2,17 @@
 
 source flow/setup.tcl
 
+# Timing on the routed stage's extracted parasitics
+# The constraints follow the parasitics, so that the port budgets' reference
+# register is chosen on the routed clock wires.
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/route.spef
+}
 set ::clock_tree_built 1
 foreach sdc_file $::env(SDC_FILES) {
   read_sdc $sdc_file
 }
 set_propagated_clock [all_clocks]
-
-# Timing on the routed stage's extracted parasitics
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/route.spef
-}
 write_timing_summary $report_dir/eco_before.rpt
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
