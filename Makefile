@@ -117,10 +117,10 @@ $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
 
 $(BUILD)/$(1)/stamps/route.sha: flow/setup.tcl flow/route.tcl flow/clock_pins.tcl $(BUILD)/$(1)/6_cts.odb $$(SDC_$(1)) FORCE
 	$$(hash_inputs)
-$(BUILD)/$(1)/7_route.odb: $(BUILD)/$(1)/stamps/route.sha
+$(BUILD)/$(1)/7_route.odb $(BUILD)/$(1)/reports/route_drc.rpt &: $(BUILD)/$(1)/stamps/route.sha
 	$$(call run_stage,$(1),flow/route.tcl,$(BUILD)/$(1)/6_cts.odb,$$@,$$(or $$(ROUTE_CORNERS_$(1)),$$(SETUP_CORNERS_$(1))))
 
-$(BUILD)/$(1)/stamps/eco.sha: flow/setup.tcl flow/eco.tcl flow/clock_pins.tcl $(BUILD)/$(1)/7_route.odb $$(SDC_$(1)) FORCE
+$(BUILD)/$(1)/stamps/eco.sha: flow/setup.tcl flow/eco.tcl flow/clock_pins.tcl $(BUILD)/$(1)/7_route.odb $(BUILD)/$(1)/reports/route_drc.rpt $$(SDC_$(1)) FORCE
 	$$(hash_inputs)
 $(BUILD)/$(1)/8_eco.odb: $(BUILD)/$(1)/stamps/eco.sha
 	$$(call run_stage,$(1),flow/eco.tcl,$(BUILD)/$(1)/7_route.odb,$$@,$$(or $$(ECO_CORNERS_$(1)),$$(SETUP_CORNERS_$(1))))

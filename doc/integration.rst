@@ -48,18 +48,18 @@ functional use.
 
 The link budgets count from the mean clock arrival at the engine's link port
 registers, and the neighbours balance their own clocks against it. On the
-routed top of the third pass (sign-off run top-6, before its ECO) that
+routed top of the fourth pass (sign-off run top-7, before its ECO) that
 latency was:
 
 ======  ===========  ===========
 Corner  Mean (ns)    Latest (ns)
 ======  ===========  ===========
-Slow    0.974        1.069
-Typ     0.763        0.849
-Fast    0.646        0.728
+Slow    0.995        1.095
+Typ     0.780        0.870
+Fast    0.662        0.747
 ======  ===========  ===========
 
-The latest register (``axi_in_reset_reg``) lies 0.095 ns after the mean,
+The latest register (``axi_in_reset_reg``) lies 0.100 ns after the mean,
 against a port skew limit of 0.05 ns, so these figures will move when the
 top's tree is balanced (see below).
 

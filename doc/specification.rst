@@ -317,6 +317,15 @@ apart, before the tree is balanced. In the top-6 layout no net of the
 register tree runs more than 29 um beyond its bounding box, and no clock
 leaf buffer misses the slew limit.
 
+Each partition's clock pin is placed twice. The tree stage sets it from the
+mean arrival of the top's registers on the partition's data pins less the
+largest insertion in the partition's view, on the placement's wire estimate.
+After global routing, with the clock wires drawn, a pin whose worst input
+setup slack is negative and below that of its outputs gets BUFx4 delay
+buffers in front of it, one at a time, while that levels the two. In the
+top-7 layout this put the capture's pin 87 ps later at the slow corner, lane
+2's 86 ps and lane 3's 74 ps.
+
 The AXI4-Lite fabric is clocked by the forwarded ``s_axi_aclk`` and sees the
 divider's phase at the boundary. No partition port is on the divided clock,
 because AXI signals that cross into the core are registered in the top on

@@ -37,7 +37,10 @@ top-6    rse_top      clock tree  -49.5     -49.5     +12.8 SS   n/r          n/
 top-6    rse_top      route       -56.6     -95.0     -23.5 SS   0            5        16 iterations, 35.1 GB, 8 threads
 top-6    rse_top      sign-off    -48.0     -86.4     -58.6      0            5        33,695 (4,747), before the ECO
 top-6    rse_top      ECO         n/r       n/r       n/r        n/r          61       stopped in detailed routing
+top-7    rse_top      global rt.  -12.9     -24.4     -28.7      0            n/r      after repair, 9 clock-pin buffers
+top-7    rse_top      route       -12.4     -16.0     -33.0      0            71       16 iterations, 16.4 GB, 8 threads
+top-7    rse_top      sign-off    -12.4     -12.4     -37.3      0            71       38,912 (5,157), before the ECO
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full
-pass, Second pass and Third pass.
+pass, Second pass, Third pass and Fourth pass.
