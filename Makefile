@@ -16,8 +16,9 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
 CHECK_SETUP ?= stop
-# TOP_ECO=1 runs the top's timing repair in the ECO stage (flow/eco.tcl);
-# without it the top's ECO passes the routed database through.
+# TOP_ECO=1 runs the top's timing repair in the ECO stage (flow/eco.tcl) and
+# TOP_ECO=markers only redraws the route stage's markers; with neither the
+# top's ECO passes the routed database through.
 TOP_ECO ?= 0
 SIGNOFF ?= signoff
 export FLOW_HOME ?= /opt/orfs/flow

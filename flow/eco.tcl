@@ -113,173 +113,216 @@ if {$level eq "rse_top"} {
 # 88 ps worse, reached its cap of 1,215 hold buffers with most of 1,603
 # endpoints still short, and marked 12,514 nets for rerouting; detailed
 # routing stood at 61 markers after seven iterations and 1 h 30 min and was
-# stopped. Without it the top passes through, and make builds the
-# signed-off top-6 layout.
-if {$level eq "rse_top" && !([info exists ::env(TOP_ECO)] && $::env(TOP_ECO) eq "1")} {
-  puts "ECO: the top passes through unchanged (TOP_ECO is not 1)"
+# stopped. TOP_ECO=markers only draws the route stage's markers again, and
+# otherwise the top passes through.
+set top_eco [expr {[info exists ::env(TOP_ECO)] ? $::env(TOP_ECO) : "0"}]
+if {$level eq "rse_top" && $top_eco ni {1 markers}} {
+  puts "ECO: the top passes through unchanged (TOP_ECO is $top_eco)"
   write_db $::env(OUTPUT)
   exit
 }
-
-# Partition clock pins, levelled on the routed wires (flow/clock_pins.tcl)
-set partition_delays 0
-if {$level eq "rse_top"} {
-  source flow/clock_pins.tcl
-  set partition_delays [level_partition_clock_pins clkdelay_eco ECO]
-}
-
-if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0 && [llength $crowded] == 0 && $partition_delays == 0} {
-  puts "ECO: nothing to repair"
-  write_db $::env(OUTPUT)
-  exit
-}
-
-# Cells as they stand before the repair
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-
-# Repair, with the other cells held in place
-# Only the cells locked here are released afterwards: the macros keep the
-# fixed status of the floorplan (an earlier version released them, which left
-# the capture's full-3 SRAMs unfixed).
-set locked_here {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![string match clkdelay_eco_* [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked_here [$inst getName]
-  }
-}
-global_route -start_incremental
-# The capture's full-3 ECO left 7 pins at 323 ps against the 320 ps limit,
-# since sign-off reads the new wires' parasitics after detailed routing.
-repair_design -slew_margin 5 -cap_margin 5
-if {$level ne "rse_top"} {
-  repair_timing {*}$setup_repair_options
-  repair_timing -hold -hold_margin 10 -repair_tns 100
-} else {
-  # Setup first, as at the partitions, without the AXI paths (see above).
-  # Hold buffers are capped at 3% of the cells, since the
-  # top's wires are redrawn around every new cell: top-5's 5,128 buffers
-  # would have redrawn 32,807 of its 38,842 nets.
-  repair_timing {*}$setup_repair_options
-  # The repair stops with an error at the cap (RSZ-0060); the buffers that it
-  # has put in stay, and sign-off reads what is left.
-  if {[catch {repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 3} message]} {
-    puts "ECO: hold repair stopped: $message"
-  }
-}
-detailed_placement
-foreach name $locked_here {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-# Wires of every net whose pins changed are redrawn
-set touched {}
-
-# Crowded pins move
-set die [$block getDieArea]
-set pin_rects [dict create]
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      dict lappend pin_rects [[$box getTechLayer] getName] \
-        [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-}
-foreach entry $crowded {
-  lassign $entry bterm bpin box
-  set layer [$box getTechLayer]
-  set name [$layer getName]
-  set pitch [$layer getPitch]
-  set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  # Pins on the north and south edges move in x, the others in y
-  set along_x [expr {[$box yMin] <= [$die yMin] || [$box yMax] >= [$die yMax]}]
-  set moved ""
-  for {set step 1} {$step <= 60 && $moved eq ""} {incr step} {
-    foreach sign {1 -1} {
-      set shift [expr {$sign * $step * $pitch}]
-      lassign $rect x0 y0 x1 y1
-      if {$along_x} {
-        set candidate [list [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1]
-      } else {
-        set candidate [list $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]]
-      }
-      lassign $candidate cx0 cy0 cx1 cy1
-      if {$cx0 < [$die xMin] || $cy0 < [$die yMin] || $cx1 > [$die xMax] || $cy1 > [$die yMax]} {
-        continue
-      }
-      set clear 1
-      foreach strap [dict get $strap_boxes $name] {
-        if {[box_gap $candidate $strap] < $pin_clearance} {
-          set clear 0
-          break
+set markers_only [expr {$level eq "rse_top" && $top_eco eq "markers"}]
+set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+if {$markers_only} {
+  # Router markers
+  # The nets in each marker of the route stage and those of the cells within
+  # 2 um of it are drawn again. Top-7 ended detailed routing with 57 shorts,
+  # most of them M3 wires across the supply vias under the M7 straps in the
+  # channel east of the capture. There this redrew 3,726 nets and came down
+  # only to 64 markers in 14 iterations (1 h 35 min), and was stopped.
+  set channel [open $report_dir/route_drc.rpt]
+  set text [read $channel]
+  close $channel
+  set touched {}
+  set changed_boxes {}
+  set marker_reach [expr {2 * $reach}]
+  set dbu [$block getDbUnitsPerMicron]
+  set markers 0
+  foreach {all sources x0 y0 x1 y1} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+    incr markers
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.*)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "marker net $name not found"
+        }
+        if {![$net isSpecial]} {
+          dict set touched [$net getName] $net
         }
       }
-      if {$clear} {
-        foreach other [dict get $pin_rects $name] {
-          if {[lindex $other 0] ne [$bterm getName] && [box_gap $candidate [lrange $other 1 4]] < $pitch} {
+    }
+    lappend changed_boxes [list [expr {round($x0 * $dbu) - $marker_reach}] [expr {round($y0 * $dbu) - $marker_reach}] \
+      [expr {round($x1 * $dbu) + $marker_reach}] [expr {round($y1 * $dbu) + $marker_reach}]]
+  }
+  if {[regexp -all {violation type} $text] != $markers} {
+    error "unparsed markers in $report_dir/route_drc.rpt"
+  }
+  puts "ECO: $markers router markers on [dict size $touched] nets"
+  if {$markers == 0} {
+    write_db $::env(OUTPUT)
+    exit
+  }
+  global_route -start_incremental
+} else {
+  # Partition clock pins, levelled on the routed wires (flow/clock_pins.tcl)
+  set partition_delays 0
+  if {$level eq "rse_top"} {
+    source flow/clock_pins.tcl
+    set partition_delays [level_partition_clock_pins clkdelay_eco ECO]
+  }
+
+  if {$setup_slack >= 0 && $hold_slack >= 0 && $electrical_misses == 0 && [llength $crowded] == 0 && $partition_delays == 0} {
+    puts "ECO: nothing to repair"
+    write_db $::env(OUTPUT)
+    exit
+  }
+
+  # Cells as they stand before the repair
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+
+  # Repair, with the other cells held in place
+  # Only the cells locked here are released afterwards: the macros keep the
+  # fixed status of the floorplan (an earlier version released them, which left
+  # the capture's full-3 SRAMs unfixed).
+  set locked_here {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match clkdelay_eco_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked_here [$inst getName]
+    }
+  }
+  global_route -start_incremental
+  # The capture's full-3 ECO left 7 pins at 323 ps against the 320 ps limit,
+  # since sign-off reads the new wires' parasitics after detailed routing.
+  repair_design -slew_margin 5 -cap_margin 5
+  if {$level ne "rse_top"} {
+    repair_timing {*}$setup_repair_options
+    repair_timing -hold -hold_margin 10 -repair_tns 100
+  } else {
+    # Setup first, as at the partitions, without the AXI paths (see above).
+    # Hold buffers are capped at 3% of the cells, since the
+    # top's wires are redrawn around every new cell: top-5's 5,128 buffers
+    # would have redrawn 32,807 of its 38,842 nets.
+    repair_timing {*}$setup_repair_options
+    # The repair stops with an error at the cap (RSZ-0060); the buffers that it
+    # has put in stay, and sign-off reads what is left.
+    if {[catch {repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 3} message]} {
+      puts "ECO: hold repair stopped: $message"
+    }
+  }
+  detailed_placement
+  foreach name $locked_here {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # Wires of every net whose pins changed are redrawn
+  set touched {}
+
+  # Crowded pins move
+  set die [$block getDieArea]
+  set pin_rects [dict create]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend pin_rects [[$box getTechLayer] getName] \
+          [list [$bterm getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach entry $crowded {
+    lassign $entry bterm bpin box
+    set layer [$box getTechLayer]
+    set name [$layer getName]
+    set pitch [$layer getPitch]
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    # Pins on the north and south edges move in x, the others in y
+    set along_x [expr {[$box yMin] <= [$die yMin] || [$box yMax] >= [$die yMax]}]
+    set moved ""
+    for {set step 1} {$step <= 60 && $moved eq ""} {incr step} {
+      foreach sign {1 -1} {
+        set shift [expr {$sign * $step * $pitch}]
+        lassign $rect x0 y0 x1 y1
+        if {$along_x} {
+          set candidate [list [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1]
+        } else {
+          set candidate [list $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]]
+        }
+        lassign $candidate cx0 cy0 cx1 cy1
+        if {$cx0 < [$die xMin] || $cy0 < [$die yMin] || $cx1 > [$die xMax] || $cy1 > [$die yMax]} {
+          continue
+        }
+        set clear 1
+        foreach strap [dict get $strap_boxes $name] {
+          if {[box_gap $candidate $strap] < $pin_clearance} {
             set clear 0
             break
           }
         }
+        if {$clear} {
+          foreach other [dict get $pin_rects $name] {
+            if {[lindex $other 0] ne [$bterm getName] && [box_gap $candidate [lrange $other 1 4]] < $pitch} {
+              set clear 0
+              break
+            }
+          }
+        }
+        if {$clear} {
+          set moved $candidate
+          break
+        }
       }
-      if {$clear} {
-        set moved $candidate
-        break
+    }
+    if {$moved eq ""} {
+      error "no free place for pin [$bterm getName] clear of the straps and macros"
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer {*}$moved
+    $bpin setPlacementStatus $status
+    dict lappend pin_rects $name [list [$bterm getName] {*}$moved]
+    dict set touched [[$bterm getNet] getName] [$bterm getNet]
+    puts [format "ECO: pin %s moved from (%.3f, %.3f) to (%.3f, %.3f)" [$bterm getName] \
+      [expr {[lindex $rect 0] / 1000.0}] [expr {[lindex $rect 1] / 1000.0}] \
+      [expr {[lindex $moved 0] / 1000.0}] [expr {[lindex $moved 1] / 1000.0}]]
+  }
+  if {[llength [lindex [crowded_pins $block $pin_clearance] 1]] > 0} {
+    error "pins still crowd a supply strap or a macro after the moves"
+  }
+
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
       }
     }
   }
-  if {$moved eq ""} {
-    error "no free place for pin [$bterm getName] clear of the straps and macros"
-  }
-  set status [$bpin getPlacementStatus]
-  odb::dbBPin_destroy $bpin
-  set bpin [odb::dbBPin_create $bterm]
-  odb::dbBox_create $bpin $layer {*}$moved
-  $bpin setPlacementStatus $status
-  dict lappend pin_rects $name [list [$bterm getName] {*}$moved]
-  dict set touched [[$bterm getNet] getName] [$bterm getNet]
-  puts [format "ECO: pin %s moved from (%.3f, %.3f) to (%.3f, %.3f)" [$bterm getName] \
-    [expr {[lindex $rect 0] / 1000.0}] [expr {[lindex $rect 1] / 1000.0}] \
-    [expr {[lindex $moved 0] / 1000.0}] [expr {[lindex $moved 1] / 1000.0}]]
-}
-if {[llength [lindex [crowded_pins $block $pin_clearance] 1]] > 0} {
-  error "pins still crowd a supply strap or a macro after the moves"
-}
 
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  # Neighbours of the changed cells are redrawn too. Left as they were, a pin
+  # beside a new cell lost its access point in the capture's first ECO, and the
+  # router stopped (DRT-1231 on bcw_word[210]_reg/SI, a net the repair had not
+  # touched).
+  set changed_boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      set box [$inst getBBox]
+      lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     }
-  }
-}
-
-# Neighbours of the changed cells are redrawn too. Left as they were, a pin
-# beside a new cell lost its access point in the capture's first ECO, and the
-# router stopped (DRT-1231 on bcw_word[210]_reg/SI, a net the repair had not
-# touched).
-set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-set changed_boxes {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    set box [$inst getBBox]
-    lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
   }
 }
 foreach inst [$block getInsts] {

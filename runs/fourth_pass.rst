@@ -135,6 +135,19 @@ The new cells went mostly into the channel east of the capture, where the
 router left 56 M3 shorts against the supply vias under the M7 straps. LVS
 reads two shorts at the markers, one of which joins VDD to VSS.
 
+Marker reroute in the ECO (top-7)
+---------------------------------
+
+The ECO stage can now draw the route stage's markers again (``make
+TOP_ECO=markers``): the nets named in each marker, and those of every cell
+within 2 um of one, lose their wires and are routed again. On top-7 that was
+56 nets from the 71 markers and 3,726 nets in all. Detailed routing went from
+7,756 violations after its first iteration down to 68 at the thirteenth and
+64 halfway through the fourteenth, 1 h 35 min in, and was stopped there,
+since it would not have ended far below the 71 it started from. The top's ECO
+therefore still passes the routed database through by default, and ``make``
+builds the top-7 layout that was signed off.
+
 Own checks on top-7
 -------------------
 
@@ -166,8 +179,8 @@ the view meets.
 What was not done in this pass
 ------------------------------
 
-- The top is not signed off, and its ECO does not yet clear the router's
-  markers (see below).
+- The top is not signed off, and its ECO does not clear the router's
+  markers (see the marker reroute above).
 - ``make signoff`` was not run from a clean checkout.
 - The tree study's patch was not taken into the flow, so the port skew and
   the clock slew at the typical corner still miss.

@@ -40,6 +40,7 @@ top-6    rse_top      ECO         n/r       n/r       n/r        n/r          61
 top-7    rse_top      global rt.  -12.9     -24.4     -28.7      0            n/r      after repair, 9 clock-pin buffers
 top-7    rse_top      route       -12.4     -16.0     -33.0      0            71       16 iterations, 16.4 GB, 8 threads
 top-7    rse_top      sign-off    -12.4     -12.4     -37.3      0            71       38,912 (5,157), before the ECO
+top-7    rse_top      ECO         n/r       n/r       n/r        n/r          64       markers redrawn, stopped in iteration 14
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full
