@@ -104,7 +104,13 @@ Top-7 sign-off before its ECO
 The route stage's database was taken through the final stage in a folder of
 its own, with the ECO passing it through, and signed off with ``signoff run
 signoff/rse_top.toml -D layout=FOLDER --out build/signoff/rse_top_7pt
---record``.
+--record``::
+
+  SIGNOFF OPEN rse_top (not signed off): 24 passed; open: routing, lvs, slack, clocks, electrical
+
+``make`` in ``build/`` then gave the same final DEF, netlist and hand-off
+constraints as that folder (identical files); the two GDS files were not
+compared beyond their checksums, which differ.
 
 ==============================  ====================  ====================
 Figure                          top-6, before ECO     top-7, before ECO
