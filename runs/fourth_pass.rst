@@ -67,9 +67,11 @@ both by more than about 3 ps. The pin's setup arc in the capture's slow view is
 199 ps (a clock gate's enable, whose clock is taken about 200 ps ahead of the
 capture's mean) and its hold arc 128 ps, and the top's 5% OCV acts on the
 clock paths that the reference register and the capture's pin do not share
-(0.50 ns to the reference register in top-6's sign-off path). At the capture's own sign-off the same pin keeps 6.9 ps of setup
-against its 450 ps budget, and 56.2 ps of hold at the fast corner. The
-capture's fail-link budget must count the top's OCV too (next steps).
+(0.50 ns to the reference register in top-6's sign-off path). At the
+capture's own sign-off the same pin keeps 6.9 ps of setup against its 450 ps
+budget, and a timing session on the capture's final database and fast-corner
+parasitics gives it 56.2 ps of hold. The capture's fail-link budget must count
+the top's OCV too (next steps).
 
 A tree study (not in the flow)
 ------------------------------
@@ -133,8 +135,8 @@ Detailed routing                2 h 18 min, 35.1 GB   1 h 34 min, 16.4 GB
 
 Setup now misses on one clock gate's enable in the loader, and the only hold
 miss at the slow corner is the fail link's ``fail_valid`` above. At the fast
-corner 582 endpoints still miss hold after detailed routing, the worst of them
-scan paths into the reset block's history register. The slew misses left are
+corner 582 endpoints still miss hold after detailed routing, the worst a
+scan path into the reset block's history register. The slew misses left are
 the scan_out nets from the east lane to their port buffers on the east edge
 (110 um, up to 511 ps), which the repair after global routing did not see.
 The new cells went mostly into the channel east of the capture, where the
