@@ -38,7 +38,8 @@ results are kept. ``mbist_en`` rises at least 16 cycles before
 ``mbist_start`` and falls at least 16 cycles after the last ``mbist_done``.
 ``mbist_done`` is 0 after reset, rises when the march ends and stays 1 until
 the next ``mbist_start``. ``mbist_result`` shows the macro that ``mbist_sel``
-selected in the previous cycle. Lane addresses are 6 bits, zero-extended.
+selected one cycle before in a lane and two cycles before in the capture,
+which registers the selection on entry. Lane addresses are 6 bits, zero-extended.
 Capture macro k is set A slot k for k < 8 and set B slot k - 8 otherwise.
 Lane macro 0 and 1 are table SRAMs 0 and 1, 2 and 3 the result SRAMs 0 and 1.
 

@@ -77,6 +77,17 @@ capture keeps the die's bank-present mask, its error flags, and each bank's
 first record number and record count. The count needs 12 bits, since one bank
 can hold all 2,048 records of a die.
 
+A beat lands in a two-entry buffer at the capture's edge, so that
+``fail_ready`` comes straight from a register and the link still takes a beat
+a cycle. The entries' 513-bit registers sit behind clock gates, whose clock is
+taken early in the partition's tree, so ``fail_valid`` does not enter their
+enables: an empty head loads the link every cycle, and so does a head that
+leaves with no spare behind it, and the spare loads while it is empty behind a
+head that stays. Only the entries' valid flags take ``fail_valid``. A word
+loaded without a beat is never read, at the cost of the switching of the
+link's idle data in the head. The registered ``fail_ready`` is low whenever
+both entries are full, which the single enables rely on.
+
 Faults in the input are flagged rather than trusted. Records past the 2,048th
 are dropped and the die is flagged for overflow. A bank lower than an earlier
 one, or a record of another bank within a beat, flags the die for order. Such

@@ -105,6 +105,7 @@ module rse_capture
   logic                         march_done;
   logic [CAPTURE_MACROS-1:0]    macro_fail;
   logic [7:0]                   macro_fail_addr [CAPTURE_MACROS];
+  logic [3:0]                   result_sel;
 
   // Reset and MBIST entry
   always_ff @(posedge clk) begin
@@ -635,8 +636,16 @@ module rse_capture
     end else begin
       mbist_done <= march_done;
       mbist_pass <= march_done & ~|macro_fail;
-      mbist_result <= {macro_fail[mbist_sel], macro_fail_addr[mbist_sel]};
+      mbist_result <= {macro_fail[result_sel], macro_fail_addr[result_sel]};
     end
+  end
+
+  // The selection is registered on entry: its 16-way mux spans every collar
+  // of the partition, and from the pin it left the top no time to bring the
+  // selection across. mbist_result therefore follows mbist_sel two cycles
+  // later.
+  always_ff @(posedge clk) begin
+    result_sel <= mbist_sel;
   end
 
 endmodule

@@ -43,6 +43,8 @@ module rse_capture_input
   logic                   head_from_spare;
   logic                   head_from_link;
   logic                   spare_from_link;
+  logic                   head_load;
+  logic                   spare_load;
   logic [1:0]             occupancy;
   logic                   room;
   logic                   receive_parity;
@@ -82,18 +84,29 @@ module rse_capture_input
     end
   end
 
+  // Entry loads
+  // An entry's record register loads on conditions that fail_valid does not
+  // enter, since these enables drive clock gates whose clock is taken early in
+  // the tree: the link's valid at the partition pin only reaches the entries'
+  // valid flags. An empty head loads the link every cycle, and so does a head
+  // that leaves with no spare behind it; the spare loads the link while it is
+  // empty behind a head that stays. Without a beat the entry's flag stays
+  // clear, so the word loaded is never read. Both entries are never full
+  // while fail_ready is high (its occupancy term counts the beat in flight), so
+  // spare_from_link is push under the spare's enable, and the head's word comes
+  // from the spare exactly when the spare holds one.
+  assign head_load = ~head_valid | pop;
+  assign spare_load = head_valid & ~spare_valid & ~pop;
+
   always_ff @(posedge clk) begin
-    if (head_from_spare) begin
-      head_last <= spare_last;
-      head_data <= spare_data;
-    end else if (head_from_link) begin
-      head_last <= fail_last;
-      head_data <= fail_data;
+    if (head_load) begin
+      head_last <= spare_valid ? spare_last : fail_last;
+      head_data <= spare_valid ? spare_data : fail_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (spare_from_link) begin
+    if (spare_load) begin
       spare_last <= fail_last;
       spare_data <= fail_data;
     end

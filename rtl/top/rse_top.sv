@@ -96,9 +96,9 @@ module rse_top
   logic                                              part_mbist_en;
   logic                                              part_mbist_start;
   logic [3:0]                                        capture_mbist_sel;
-  logic [1:0]                                        lane_mbist_sel;
-  logic [WEIGHT_W-1:0]                               lane_weight_row;
-  logic [WEIGHT_W-1:0]                               lane_weight_col;
+  logic [NUM_LANES-1:0][1:0]                         lane_mbist_sel;
+  logic [NUM_LANES-1:0][WEIGHT_W-1:0]                lane_weight_row;
+  logic [NUM_LANES-1:0][WEIGHT_W-1:0]                lane_weight_col;
   logic                                              capture_link_hold;
   logic                                              capture_mbist_done;
   logic                                              capture_mbist_pass;
@@ -446,7 +446,7 @@ module rse_top
     .mbist_start    (part_mbist_start),
     .mbist_done     (lane_mbist_done[0]),
     .mbist_pass     (lane_mbist_pass[0]),
-    .mbist_sel      (lane_mbist_sel),
+    .mbist_sel      (lane_mbist_sel[0]),
     .mbist_result   (lane_mbist_result[0]),
     .bc_word        (lane_bc_word[0]),
     .bc_thru_in     (lane_bc_thru_in[0]),
@@ -454,8 +454,8 @@ module rse_top
     .tw_word        (lane_tw_word[0]),
     .tw_thru_in     (lane_tw_thru_in[0]),
     .tw_thru_out    (lane_tw_thru_out[0]),
-    .cfg_weight_row (lane_weight_row),
-    .cfg_weight_col (lane_weight_col),
+    .cfg_weight_row (lane_weight_row[0]),
+    .cfg_weight_col (lane_weight_col[0]),
     .lr_valid       (lr_valid[0]),
     .lr_parity      (lr_parity[0]),
     .lr_cost        (lr_cost[0]),
@@ -477,7 +477,7 @@ module rse_top
     .mbist_start    (part_mbist_start),
     .mbist_done     (lane_mbist_done[1]),
     .mbist_pass     (lane_mbist_pass[1]),
-    .mbist_sel      (lane_mbist_sel),
+    .mbist_sel      (lane_mbist_sel[1]),
     .mbist_result   (lane_mbist_result[1]),
     .bc_word        (lane_bc_word[1]),
     .bc_thru_in     (lane_bc_thru_in[1]),
@@ -485,8 +485,8 @@ module rse_top
     .tw_word        (lane_tw_word[1]),
     .tw_thru_in     (lane_tw_thru_in[1]),
     .tw_thru_out    (lane_tw_thru_out[1]),
-    .cfg_weight_row (lane_weight_row),
-    .cfg_weight_col (lane_weight_col),
+    .cfg_weight_row (lane_weight_row[1]),
+    .cfg_weight_col (lane_weight_col[1]),
     .lr_valid       (lr_valid[1]),
     .lr_parity      (lr_parity[1]),
     .lr_cost        (lr_cost[1]),
@@ -508,7 +508,7 @@ module rse_top
     .mbist_start    (part_mbist_start),
     .mbist_done     (lane_mbist_done[2]),
     .mbist_pass     (lane_mbist_pass[2]),
-    .mbist_sel      (lane_mbist_sel),
+    .mbist_sel      (lane_mbist_sel[2]),
     .mbist_result   (lane_mbist_result[2]),
     .bc_word        (lane_bc_word[2]),
     .bc_thru_in     (lane_bc_thru_in[2]),
@@ -516,8 +516,8 @@ module rse_top
     .tw_word        (lane_tw_word[2]),
     .tw_thru_in     (lane_tw_thru_in[2]),
     .tw_thru_out    (lane_tw_thru_out[2]),
-    .cfg_weight_row (lane_weight_row),
-    .cfg_weight_col (lane_weight_col),
+    .cfg_weight_row (lane_weight_row[2]),
+    .cfg_weight_col (lane_weight_col[2]),
     .lr_valid       (lr_valid[2]),
     .lr_parity      (lr_parity[2]),
     .lr_cost        (lr_cost[2]),
@@ -539,7 +539,7 @@ module rse_top
     .mbist_start    (part_mbist_start),
     .mbist_done     (lane_mbist_done[3]),
     .mbist_pass     (lane_mbist_pass[3]),
-    .mbist_sel      (lane_mbist_sel),
+    .mbist_sel      (lane_mbist_sel[3]),
     .mbist_result   (lane_mbist_result[3]),
     .bc_word        (lane_bc_word[3]),
     .bc_thru_in     (lane_bc_thru_in[3]),
@@ -547,8 +547,8 @@ module rse_top
     .tw_word        (lane_tw_word[3]),
     .tw_thru_in     (lane_tw_thru_in[3]),
     .tw_thru_out    (lane_tw_thru_out[3]),
-    .cfg_weight_row (lane_weight_row),
-    .cfg_weight_col (lane_weight_col),
+    .cfg_weight_row (lane_weight_row[3]),
+    .cfg_weight_col (lane_weight_col[3]),
     .lr_valid       (lr_valid[3]),
     .lr_parity      (lr_parity[3]),
     .lr_cost        (lr_cost[3]),

@@ -14,9 +14,9 @@ module rse_top_ctrl
   output logic                            part_mbist_en,
   output logic                            part_mbist_start,
   output logic [3:0]                      capture_mbist_sel,
-  output logic [1:0]                      lane_mbist_sel,
-  output logic [WEIGHT_W-1:0]             lane_weight_row,
-  output logic [WEIGHT_W-1:0]             lane_weight_col,
+  output logic [NUM_LANES-1:0][1:0]       lane_mbist_sel,
+  output logic [NUM_LANES-1:0][WEIGHT_W-1:0] lane_weight_row,
+  output logic [NUM_LANES-1:0][WEIGHT_W-1:0] lane_weight_col,
   output logic                            capture_link_hold,
 
   input  logic                            capture_mbist_done,
@@ -59,10 +59,19 @@ module rse_top_ctrl
     part_mbist_en <= west_mbist_en;
     part_mbist_start <= west_mbist_start;
     capture_mbist_sel <= west_mbist_sel;
-    lane_mbist_sel <= west_mbist_sel[1:0];
-    lane_weight_row <= west_weight_row;
-    lane_weight_col <= west_weight_col;
     capture_link_hold <= west_link_hold;
+  end
+
+  // Each lane has its own copy of its selection and weights, so that each copy
+  // can stand beside its lane: one register for all four left the east lanes
+  // the full length of the strip to cover in one cycle. The copies are kept,
+  // since synthesis would otherwise merge registers that load the same value.
+  for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane_config
+    (* keep *) always_ff @(posedge clk) begin
+      lane_mbist_sel[lane] <= west_mbist_sel[1:0];
+      lane_weight_row[lane] <= west_weight_row;
+      lane_weight_col[lane] <= west_weight_col;
+    end
   end
 
   // Return, beside each partition
