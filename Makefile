@@ -6,9 +6,11 @@ SHELL := /bin/bash
 .SECONDEXPANSION:
 
 # Thread counts are pinned, since a layout repeats exactly only at the same
-# count. The top routes with eight, its detailed routing being most of a run.
+# count. The top and the capture route with eight, their detailed routing
+# being most of a run.
 THREADS ?= 4
 THREADS_rse_top ?= 8
+THREADS_rse_capture ?= 8
 BUILD ?= build
 export BUILD_ROOT := $(BUILD)
 STOP_AFTER ?=
@@ -116,7 +118,7 @@ $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
 	$(if $(filter rse_top,$(1)),$$(call run_stage,$(1),flow/hold.tcl,$(BUILD)/$(1)/6_cts_hold.odb,$(BUILD)/$(1)/6_cts_axi.odb,fast))
 	$(if $(filter rse_top,$(1)),$$(call run_stage,$(1),flow/hold.tcl,$(BUILD)/$(1)/6_cts_axi.odb,$$@,slow))
 
-$(BUILD)/$(1)/stamps/route.sha: flow/setup.tcl flow/route.tcl flow/clock_pins.tcl $(BUILD)/$(1)/6_cts.odb $$(SDC_$(1)) FORCE
+$(BUILD)/$(1)/stamps/route.sha: flow/setup.tcl flow/route.tcl $(if $(filter rse_top,$(1)),flow/route_top.tcl flow/clock_pins.tcl) $(BUILD)/$(1)/6_cts.odb $$(SDC_$(1)) FORCE
 	$$(hash_inputs)
 $(BUILD)/$(1)/7_route.odb $(BUILD)/$(1)/reports/route_drc.rpt &: $(BUILD)/$(1)/stamps/route.sha
 	$$(call run_stage,$(1),flow/route.tcl,$(BUILD)/$(1)/6_cts.odb,$$@,$$(or $$(ROUTE_CORNERS_$(1)),$$(SETUP_CORNERS_$(1))))

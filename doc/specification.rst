@@ -480,7 +480,10 @@ each result SRAM the M5-to-M6 via arrays there carried up to 1.9 mA each and
 the lane dropped 1.1%. Partition pins keep 0.1 um from every strap and macro.
 
 The top routes signals to M7 and has its supply pins on M9. In the channels,
-M7 straps stand 5.4 um apart and drop via stacks onto the rails. Over each
+M7 straps stand 5.4 um apart and drop via stacks onto the rails, one cut
+wide: a stack as wide as the strap shut about ten M3 tracks under every strap
+at every rail, and top-7's detailed routing left 56 M3 shorts against such
+stacks in the channels. Over each
 partition a block grid places M7 straps 2.7 um apart, with one pair
 straddling the partition's centre line, joined to its M6 pins by via arrays
 at the deck's 78 nm cut pitch. M8 and M9 straps, 2 um wide, stand 10.8 um

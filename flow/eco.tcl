@@ -313,15 +313,17 @@ if {$markers_only} {
   # Neighbours of the changed cells are redrawn too. Left as they were, a pin
   # beside a new cell lost its access point in the capture's first ECO, and the
   # router stopped (DRT-1231 on bcw_word[210]_reg/SI, a net the repair had not
-  # touched).
+  # touched). Within 1 um that left bce_word[300]_reg/D without one in the
+  # capture's fifth ECO, so the reach is 3 um.
+  set neighbour_reach [expr {3 * $reach}]
   set changed_boxes {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     if {![dict exists $before $name] || [dict get $before $name] ne $state} {
       set box [$inst getBBox]
-      lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      lappend changed_boxes [list [expr {[$box xMin] - $neighbour_reach}] [expr {[$box yMin] - $neighbour_reach}] \
+        [expr {[$box xMax] + $neighbour_reach}] [expr {[$box yMax] + $neighbour_reach}]]
     }
   }
 }
@@ -351,8 +353,33 @@ foreach {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/eco_drc.rpt \
-  -droute_end_iter 16 -verbose 1
+
+# Detailed routing
+# Should the router still stop on a pin without an access point (DRT-1231),
+# every signal net loses its wires, the design is routed globally again in
+# full and the router runs once more.
+if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  set redrawn 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr redrawn
+    }
+  }
+  puts "ECO: detailed routing stopped on DRT-1231; all $redrawn routed nets drawn again"
+  # The route stage's layer adjustments (flow/route.tcl)
+  if {$level eq "rse_top"} {
+    set_global_routing_layer_adjustment M2-M3 0.25
+    set_global_routing_layer_adjustment M4-M7 0.10
+  } else {
+    set_global_routing_layer_adjustment M2-M6 0.25
+  }
+  global_route -guide_file $build_dir/eco.guide -congestion_iterations 50
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 16 -verbose 1
+}
 check_placement -verbose
 write_db $::env(OUTPUT)
 

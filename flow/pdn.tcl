@@ -78,8 +78,15 @@ if {$level ne "rse_top"} {
   add_pdn_stripe -grid core -layer M9 -width $m8_width -spacing 0.480 -pitch 10.800 -offset $m9_offset
   add_pdn_connect -grid core -layers {M1 M2}
   # The deck's V6 and V8 spacings need a wider cut pitch than pdngen's
-  # default, which leaves 34 nm between the cuts of a V6 array
-  add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08}
+  # default, which leaves 34 nm between the cuts of a V6 array.
+  #
+  # Each rail-to-strap stack takes a single cut column. With the strap's
+  # full width of cuts, its pads shut about ten M3 tracks at every rail
+  # along each M7 strap, and the channels' vertical routing then ran into them
+  # (56 of top-7's 57 router shorts were M3 against a supply stack, most under
+  # the strap pair in the channel east of the capture). A channel cell's share
+  # of current needs no more than one cut a rail.
+  add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.34 0.08} -max_columns 1
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 

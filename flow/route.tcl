@@ -39,39 +39,7 @@ if {$level ne "rse_top"} {
   global_route -end_incremental -guide_file $build_dir/route.guide \
     -congestion_report_file $report_dir/route_congestion_repair.rpt
 } else {
-  # The AXI clocks' paths are left out of this two-corner session. With both
-  # corners loaded the timer gives the divided clocks the slow corner's
-  # latency up to the divider at the fast corner too, and shows setup and
-  # hold misses that neither corner has alone. Their hold is repaired after
-  # the tree (flow/hold.tcl) and sign-off reads them one corner at a time.
-  set axi_clocks [get_clocks {axi_clk s_axi_aclk}]
-  set_false_path -from $axi_clocks
-  set_false_path -to $axi_clocks
-  write_timing_summary $report_dir/route_global_before.rpt
-
-  # Slew and capacitance with margin
-  # The global route's estimate had top-6's long nets into the lanes under
-  # the 320 ps limit, and sign-off found 272 pins over it, up to 471 ps.
-  repair_design -slew_margin 30 -cap_margin 20
-
-  # Partition clock pins
-  source flow/clock_pins.tcl
-  level_partition_clock_pins clkdelay_route ROUTE
-
-  # Setup, then hold on the drawn clock wires
-  # The hold repair stops with an error at its cap (RSZ-0060). Its buffers
-  # stay, and sign-off reads what is left.
-  repair_timing {*}$setup_repair_options
-  if {[catch {repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 10} message]} {
-    puts "ROUTE: hold repair stopped: $message"
-  }
-
-  # The incremental global route found no routes after the clock-pin
-  # buffers, so the top is routed again in full.
-  detailed_placement
-  check_placement -verbose
-  global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
-    -congestion_report_file $report_dir/route_congestion_repair.rpt
+  source flow/route_top.tcl
 }
 estimate_parasitics -global_routing
 write_timing_summary $report_dir/route_global_timing.rpt

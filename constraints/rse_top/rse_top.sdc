@@ -165,7 +165,22 @@ if {$mode ne "shift"} {
   # ahead of the registers, so a hold check would ask for about 1 ns of
   # buffers on every scan_en and scan_in load. Hold on these pins matters
   # only in shift, which times it from the registers' mean arrival.
-  set_false_path -hold -from $test_inputs
+  if {$mode eq "flow"} {
+    set_false_path -hold -from $test_inputs -to [get_clocks {clk axi_clk s_axi_aclk}]
+  } else {
+    set_false_path -hold -from $test_inputs
+  }
+}
+
+# The flow also times the test inputs' hold against scan_clk's mean arrival,
+# as shift does, so that their hold into the first flop of each chain is
+# repaired (top-7 missed it by up to 68 ps in shift, where no repair session
+# had seen it). Only the earliest arrival is given: a latest one would fall
+# under the 5.9 ns bound above, which counts the 4 ns outside and the
+# reference register's latency too, and every scan enable would then miss
+# setup by about 350 ps.
+if {$mode eq "flow"} {
+  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay $test_inputs
 }
 
 # test_mode only steers the clock muxes and is static in every mode. The flow
