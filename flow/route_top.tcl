@@ -39,14 +39,14 @@ global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
 # The full global route above moves wires that the hold repair had timed:
 # on top-7 it left hold TNS at -2,397 ps over both corners where the repair
 # had ended at -27 ps, and sign-off then read 582 fast-corner misses. The
-# new buffers are routed incrementally, with no clock-pin buffer among them.
+# new buffers are routed by a full global route once more: on top-8 an
+# incremental one around them was still in its maze routing after 80 min.
 estimate_parasitics -global_routing
 write_timing_summary $report_dir/route_global_second.rpt
-global_route -start_incremental
 if {[catch {repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 4} message]} {
   puts "ROUTE: second hold repair stopped: $message"
 }
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -guide_file $build_dir/route.guide \
+global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
   -congestion_report_file $report_dir/route_congestion_hold.rpt

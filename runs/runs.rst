@@ -41,7 +41,10 @@ top-7    rse_top      global rt.  -12.9     -24.4     -28.7      0            n/
 top-7    rse_top      route       -12.4     -16.0     -33.0      0            71       16 iterations, 16.4 GB, 8 threads
 top-7    rse_top      sign-off    -12.4     -12.4     -37.3      0            71       38,912 (5,157), before the ECO
 top-7    rse_top      ECO         n/r       n/r       n/r        n/r          64       markers redrawn, stopped in iteration 14
+l5       rse_lane     sign-off    +23.1     0         +5.9       0            0        22,753 (3,346)
+c5       rse_capture  sign-off    +114.1    0         +6.1       0            0        30,526 (4,484)
+top9     rse_top      global rt.  -1.1      -1.1      +0.5       0            n/r      study, new RTL, full-4 views
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full
-pass, Second pass, Third pass and Fourth pass.
+pass, Second pass, Third pass, Fourth pass and Fifth pass.

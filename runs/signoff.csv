@@ -3,18 +3,18 @@ rse_capture,bench_cycles_per_die,281
 rse_capture,bench_max_die_gap,318
 rse_capture,bench_mbist_cycles,2626
 rse_capture,bench_mbist_cycles_bench,2630
-rse_capture,cell_area_um2,4379.93
-rse_capture,core_area_um2,28761.7
-rse_capture,die_area_um2,29021.3
+rse_capture,cell_area_um2,4483.6
+rse_capture,core_area_um2,28781
+rse_capture,die_area_um2,29040.7
 rse_capture,excepted_endpoints,0
 rse_capture,exceptions,5
-rse_capture,hold_slack_ns,0.006715
+rse_capture,hold_slack_ns,0.006128
 rse_capture,period_ns,1
-rse_capture,power_mw,94.5701
-rse_capture,setup_slack_ns,0.006332
-rse_capture,synth_cells,20652
-rse_capture,timed_endpoints,46958
-rse_capture,wire_length_um,445670
+rse_capture,power_mw,94.9585
+rse_capture,setup_slack_ns,0.114081
+rse_capture,synth_cells,20720
+rse_capture,timed_endpoints,46986
+rse_capture,wire_length_um,452105
 rse_lane,bench_cycles_per_die,281
 rse_lane,bench_max_die_gap,318
 rse_lane,bench_mbist_cycles,2626

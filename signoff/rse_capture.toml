@@ -1,10 +1,14 @@
 include = "signoff/rse_capture.limits.toml"
 design = "designs/rse_capture.json"
 
+# The layout's folder; another run's can be named with -D layout=FOLDER
+[vars]
+layout = "build/rse_capture"
+
 [files]
-synth = "build/rse_capture/synth/1_synth.v"
-odb = "build/rse_capture/9_final.odb"
-gds = "build/rse_capture/9_final.gds"
+synth = "$layout/synth/1_synth.v"
+odb = "$layout/9_final.odb"
+gds = "$layout/9_final.gds"
 
 # Modes
 [[mode]]

@@ -14,16 +14,16 @@ all 32 macros and scan.
 
 ![Routed top, top-7](runs/pictures/rse_top_route.png)
 
-**Status: not signed off.** Both partitions are signed off: the capture and the lane each give
-SIGNOFF PASS in their full-4 runs (setup +6.9 and +17.3 ps, hold +6.9 and +6.5 ps, IR drop
-0.76% and 0.77%, no DRC marker, LVS clean). The top (top-7, signed off before its ECO) gives
-SIGNOFF OPEN: setup -12.4 ps (1 endpoint, was -48.0 ps on 3), hold -40.9 ps at the slow corner
-on the fail link's `fail_valid` alone and -37.3 ps on 582 endpoints at the fast corner (was
--58.6 ps on 670), slew on 18 pins (was 272), port skew 0.100 ns against 0.05, clock slew at the
-typical corner 92 ps against 60, 71 router markers, two of which LVS reads as shorts. IR drop
-(1.47%), DRC, structure, crossings and levels pass. The top's hold and slew are now repaired
-after global routing, and its partition clock pins are set there too. See `runs/`.
-`signoff/pending` lists every open item with its figure.
+**Status: not signed off.** The lane gives SIGNOFF PASS in its l5 run (setup +23.1 ps, hold
++5.9 ps, IR drop 0.77%, no DRC marker, LVS clean), rebuilt from its clock tree with the current
+flow scripts. The capture, rebuilt from synthesis after three RTL changes that top-7's sign-off
+called for (see `runs/fifth_pass.rst`), gives SIGNOFF OPEN in its c5 run on two small misses, both pending-listed:
+slew on 5 pins (336 ps against 320) and port skew 0.0519 ns against 0.05 (one register); its setup
+is now +114.1 ps (+6.9 before) and hold +6.1 ps, IR drop 0.91%, no DRC marker, LVS clean. The top was last signed off as top-7, on the old RTL
+(SIGNOFF OPEN: setup -12.4 ps, hold -40.9 ps at SS and -37.3 ps at FF, slew, port skew, clock
+slew at TT, 71 router markers, LVS 2 shorts). Top-8, on the new RTL and the l5 and c5 views, was
+still in its route stage when this was written, and is not signed off. `signoff/pending` lists
+every open item with its figure.
 
 **RTL freeze** is declared at commit 747ebec. After it an RTL change needs a reason from a report,
 a review or a failing test, written in its commit and in `runs/`.
@@ -35,20 +35,20 @@ the kit's typical-only estimates, so every SRAM timing figure is an estimate.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup and hold in every mode, slow and fast corners, extracted | >= 0 | lane: setup +17.3 ps, hold +6.5 ps; capture: setup +6.9 ps, hold +6.9 ps (all modes); top: setup -12.4 ps, hold -40.9 ps (SS), -37.3 ps (FF), -68.2 ps in shift (top-7, before its ECO) | sign-off runs full-4; top-7 | lane, capture met; top missed |
+| Setup and hold in every mode, slow and fast corners, extracted | >= 0 | lane: setup +23.1 ps, hold +5.9 ps; capture: setup +114.1 ps, hold +6.1 ps (all modes); top: setup -12.4 ps, hold -40.9 ps (SS), -37.3 ps (FF), -68.2 ps in shift (top-7, old RTL, before its ECO) | sign-off runs l5, c5; top-7 | lane, capture met; top missed |
 | Sustained throughput | <= 320 cycles per die | 281 cycles per die average, worst gap 318 | bench `+test=workload` | met |
 | MBIST march, all 32 macros | < 6,000 cycles | 2,626 cycles | bench `+test=mbist` | met |
-| SRAM path margin (requirement 8) | 25 ps beyond uncertainty | 80.1 ps flat (capture), lane 199.2 ps | `scripts/flat_timing.py` on the full-4 and top-7 sign-off runs | met |
-| Cells as placed (before the clock tree) | about 120,000 | lane 18,119 (x4), capture 23,685, top 20,604: 116,765 in all; final: lane 22,779, capture 30,028, top 38,912 | full-4, top-5 (as placed), top-7 (final) | met as placed |
-| Utilization | 52% capture, 54% lane | lane 57.2% final; capture 54.6% final | full-4 | capture met; lane over by 0.2 points beyond the 3-point band |
+| SRAM path margin (requirement 8) | 25 ps beyond uncertainty | 80.1 ps flat (capture), lane 199.2 ps | `scripts/flat_timing.py` on the full-4 and top-7 sign-off runs (not rerun on l5, c5) | met |
+| Cells as placed (before the clock tree) | about 120,000 | lane 18,119 (x4), capture 23,685, top 20,604: 116,765 in all; final: lane 22,753, capture 30,526, top 38,912 | full-4, top-5 (as placed); l5, c5, top-7 (final) | met as placed |
+| Utilization | 52% capture, 54% lane | lane 57.1% final; capture 55.0% final | l5, c5 | capture met; lane over by 0.1 point beyond the 3-point band |
 | Strip aspect ratio | 5:1 | 707.3 x 143.6 um (4.92:1); lane 98.7 x 120.2 um, capture 241.5 x 120.2 um | full pass | met |
-| Scan chains | <= 48, each < 700 flops | 48: top 11 x 560, capture 9 x 636, lane 7 x 487; the shift simulation passes through all 48 chains of the final netlists | chain check, `scripts/scan_shift.py` on full-4 and top-7 | met |
-| SLVT share | <= 35% of cells | lane 10.3%, capture 11.1% final; top 3.2% final | `scripts/check_targets.py` | met so far |
-| Static IR drop | 1% per partition, 2% top | lane 0.77% (VSS) at a result SRAM; capture 0.76%; top 1.47% (VSS) | sign-off runs full-4; top-7 | met |
-| DRC, LVS | no class beyond a stock block's | lane, capture: no marker beyond a stock block's, LVS clean; top: no DRC marker beyond a stock block's, 71 router markers (57 shorts), LVS 2 shorts at them | sign-off runs full-4, top-7 | partitions met; top missed |
-| Flat timing across both levels | >= 0 in every mode | func slow: setup -29.8 ps, hold -119.7 ps (fail_valid into the capture); fast hold -38.1 ps; shift slow hold -78.4 ps; SRAM margin 80.1 ps | `scripts/flat_timing.py` on the full-4 and top-7 sign-off runs | missed |
+| Scan chains | <= 48, each < 700 flops | 48: top 11 x 560, capture 8 x 636 and 1 x 637, lane 7 x 487; the shift simulation passed through all 48 chains of the full-4 and top-7 final netlists (not yet run on l5, c5) | chain check, `scripts/scan_shift.py` | met (chain lengths); shift not rerun |
+| SLVT share | <= 35% of cells | lane 10.3%, capture 6.4% final; top 3.2% final (top-7) | `scripts/check_targets.py` on l5, c5, top-7 | met so far |
+| Static IR drop | 1% per partition, 2% top | lane 0.77% (VSS) at a result SRAM; capture 0.91%; top 1.47% (VSS, top-7) | sign-off runs l5, c5; top-7 | met |
+| DRC, LVS | no class beyond a stock block's | lane, capture (l5, c5): no marker beyond a stock block's, LVS clean; top: no DRC marker beyond a stock block's, 71 router markers (57 shorts), LVS 2 shorts at them | sign-off runs full-4, top-7 | partitions met; top missed |
+| Flat timing across both levels | >= 0 in every mode | func slow: setup -29.8 ps, hold -119.7 ps (fail_valid into the capture); fast hold -38.1 ps; shift slow hold -78.4 ps; SRAM margin 80.1 ps | `scripts/flat_timing.py` on the full-4 and top-7 sign-off runs (not rerun on l5, c5) | missed |
 | Testbench on RTL | 12 runs pass, coverage 90% | 12 of 12; lines 99.4%, branches 99.4%; mutants 100% of 30, 85% of 20 in control logic | sign-off `--only lock,design,bench,coverage,mutants` | met |
-| Testbench on netlists | every run from three random starts and ones | lane's and capture's synthesized and final netlists pass | sign-off runs full-3 | partitions met |
+| Testbench on netlists | every run from three random starts and ones | lane's and capture's synthesized and final netlists pass | sign-off runs l5, c5 | partitions met |
 
 ## Test command
 
