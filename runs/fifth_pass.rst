@@ -164,6 +164,35 @@ routed by a full global route. The partitions' ECO stamps were held with
 ``make -o`` for that run, while ``flow/eco.tcl`` carried the studies above;
 it is back to the version that built them.
 
+The second route stage, up to the time of this record::
+
+  ROUTE: u_capture worst setup slack -13.3 ps into, 192.4 ps out of
+  ROUTE: u_capture clock pin 24.4 ps later, setup slack 8.3 ps into, 168.0 ps out of
+  ROUTE: u_lane2 worst setup slack 43.3 ps into, 296.5 ps out of
+  ROUTE: u_lane3 worst setup slack 65.6 ps into, 192.4 ps out of
+  [INFO RSZ-0046] Found 1832 endpoints with hold violations.
+      final |       0 |    2585 |            0 |    +0.4% |  10.003 |   0.000 | u_lane0/bc_word[532]
+
+The capture's pin needed one clock-pin buffer (24 ps; three on top-7, 87 ps)
+and the lanes none, and the first hold repair met its 10 ps margin on every
+endpoint, ``fail_valid`` included.
+
+==============================  ==============  ==============
+Global route                    top-7           top-8
+==============================  ==============  ==============
+Setup (SS), before repair       -188.2 ps       -48.9 ps
+Hold (FF), before repair        -64.4 ps        -82.7 ps
+Setup (SS), after the full GR   -12.9 ps        -10.3 ps
+Hold (FF), after the full GR    -28.7 ps        -49.7 ps
+Hold TNS, after the full GR     -2,397.3 ps     -939.3 ps
+==============================  ==============  ==============
+
+The full global route after the repair again moved hold, by up to 60 ps at
+the fast corner. The second hold repair then ran, and the full global route
+after it was still in its maze routing at 12:13, 22 min after the repair
+began; its figures, the detailed route and the sign-off are not in this
+record.
+
 What was not done in this pass
 ------------------------------
 

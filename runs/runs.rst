@@ -44,6 +44,7 @@ top-7    rse_top      ECO         n/r       n/r       n/r        n/r          64
 l5       rse_lane     sign-off    +23.1     0         +5.9       0            0        22,753 (3,346)
 c5       rse_capture  sign-off    +114.1    0         +6.1       0            0        30,526 (4,484)
 top9     rse_top      global rt.  -1.1      -1.1      +0.5       0            n/r      study, new RTL, full-4 views
+top-8    rse_top      global rt.  -10.3     -90.0     -49.7      n/r          n/r      after the first repair and full GR
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full
