@@ -43,6 +43,9 @@ global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
 # incremental one around them was still in its maze routing after 80 min.
 estimate_parasitics -global_routing
 write_timing_summary $report_dir/route_global_second.rpt
+# The hold paths that the full global route changed, for the record
+report_checks -path_delay min -group_path_count 40 -format end > $report_dir/route_hold_second.rpt
+report_checks -path_delay min -group_path_count 2 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $report_dir/route_hold_second.rpt
 if {[catch {repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 4} message]} {
   puts "ROUTE: second hold repair stopped: $message"
 }
