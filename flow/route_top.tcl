@@ -35,21 +35,17 @@ check_placement -verbose
 global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
   -congestion_report_file $report_dir/route_congestion_repair.rpt
 
-# Hold once more on the final global route
-# The full global route above moves wires that the hold repair had timed:
-# on top-7 it left hold TNS at -2,397 ps over both corners where the repair
-# had ended at -27 ps, and sign-off then read 582 fast-corner misses. The
-# new buffers are routed by a full global route once more: on top-8 an
-# incremental one around them was still in its maze routing after 80 min.
+# What the full global route leaves
+# It moves wires that the hold repair had timed, clock wires among them
+# (the router gives up the root net's non-default rule for congestion):
+# top-7 went from -27 ps of hold TNS to -2,397 ps, and top-8 and top-10 from
+# +10 ps of worst hold to -49.7 ps, the worst at read_data[10]_reg, whose
+# leaf clock buffer now took 135 ps. A second hold repair here, with its
+# buffers routed globally again, never ended: incrementally on top-8 and
+# in full on top-10, the global route was still maze routing after 80 min.
+# So the route stage stops here, and what is left is the ECO's to repair
+# on the detailed routes (TOP_ECO=1, flow/eco.tcl).
 estimate_parasitics -global_routing
 write_timing_summary $report_dir/route_global_second.rpt
-# The hold paths that the full global route changed, for the record
 report_checks -path_delay min -group_path_count 40 -format end > $report_dir/route_hold_second.rpt
 report_checks -path_delay min -group_path_count 2 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $report_dir/route_hold_second.rpt
-if {[catch {repair_timing -hold -hold_margin 10 -repair_tns 100 -max_buffer_percent 4} message]} {
-  puts "ROUTE: second hold repair stopped: $message"
-}
-detailed_placement
-check_placement -verbose
-global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
-  -congestion_report_file $report_dir/route_congestion_hold.rpt
