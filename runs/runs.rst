@@ -45,7 +45,12 @@ l5       rse_lane     sign-off    +23.1     0         +5.9       0            0 
 c5       rse_capture  sign-off    +114.1    0         +6.1       0            0        30,526 (4,484)
 top9     rse_top      global rt.  -1.1      -1.1      +0.5       0            n/r      study, new RTL, full-4 views
 top-8    rse_top      global rt.  -10.3     -90.0     -49.7      n/r          n/r      after the first repair and full GR
+top-10   rse_top      global rt.  -10.3     -90.0     -49.7      n/r          n/r      same as top-8; stopped in its third GR
+c6       rse_capture  sign-off    +109.6    0         +3.1       n/r          n/r      study, second ECO round, not kept
+top-11   rse_top      global rt.  -10.3     -90.0     -49.7      n/r          n/r      after the first repair; no second
+top-11   rse_top      route       -50.2     -159.3    -66.2      n/r          6        17 iterations, 17.4 GB, 8 threads
+top-11   rse_top      sign-off    -50.2     -144.6    -107.4     n/r          6        40,291 (5,254), no ECO
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full
-pass, Second pass, Third pass, Fourth pass and Fifth pass.
+pass, Second pass, Third pass, Fourth pass, Fifth pass and Sixth pass.
