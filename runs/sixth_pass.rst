@@ -163,6 +163,24 @@ partitions)::
   checked 48 chains of 48 in the maps, 0 failed, 703 shift cycles
   SCAN PASS
 
+Flat timing (l5, c5, top-11)
+----------------------------
+
+``scripts/flat_timing.py`` on the three sign-off runs (``--jobs 6``), 3 of 8
+sessions pass::
+
+  session                        setup         TNS      hold         TNS   x-setup    x-hold      SRAM
+  rse_top_func_slow              -50.2      -164.4     -21.1       -21.1     -14.9       7.4     130.5
+  rse_top_func_fast              118.0         0.0    -107.4     -8951.7     153.6     -27.0         -
+  rse_top_shift_slow             917.4         0.0       7.4         0.0    2574.5       7.4         -
+  rse_top_shift_fast             959.9         0.0     -66.2     -8360.5    3707.2     -27.2         -
+  rse_lane_func_slow              23.1         0.0      13.5         0.0         -         -     191.8
+  rse_capture_func_slow          114.1         0.0      20.3         0.0         -         -     130.5
+
+(mbist reads as func.) The worst paths are the top's own, as in its sign-off;
+on paths between the levels setup is -14.9 ps and fast hold -27.0 ps. The SRAM
+path margin is 130.5 ps (80.1 ps on full-4 and top-7).
+
 What was not done in this pass
 ------------------------------
 
@@ -171,7 +189,6 @@ What was not done in this pass
 - The top's ECO (``TOP_ECO=1``) was not run on top-11: its detailed routing
   ended at 17:05, and an ECO with its final stage and sign-off would not
   have ended within this session.
-- Flat timing was not rerun on l5, c5 and top-11.
 - ``make signoff`` was not run from a clean checkout.
 - The capture's second ECO round is a study only; its scripts are not in the
   repository.

@@ -37,7 +37,7 @@ the kit's typical-only estimates, so every SRAM timing figure is an estimate.
 | Setup and hold in every mode, slow and fast corners, extracted | >= 0 | lane: setup +23.1 ps, hold +5.9 ps; capture: setup +114.1 ps, hold +6.1 ps (all modes); top: setup -50.2 ps (SS), hold -107.4 ps (FF), -21.1 ps (SS), -66.2 ps in shift (FF) | sign-off runs l5, c5, top-11 (no ECO) | lane, capture met; top missed |
 | Sustained throughput | <= 320 cycles per die | 281 cycles per die average, worst gap 318 | bench `+test=workload` | met |
 | MBIST march, all 32 macros | < 6,000 cycles | 2,626 cycles | bench `+test=mbist` | met |
-| SRAM path margin (requirement 8) | 25 ps beyond uncertainty | 80.1 ps flat (capture), lane 199.2 ps | `scripts/flat_timing.py` on the full-4 and top-7 sign-off runs (not rerun on l5, c5) | met |
+| SRAM path margin (requirement 8) | 25 ps beyond uncertainty | 130.5 ps flat (capture), lane 191.8 ps | `scripts/flat_timing.py` on the l5, c5 and top-11 sign-off runs | met |
 | Cells as placed (before the clock tree) | about 120,000 | lane 18,119 (x4), capture 23,685, top 20,604: 116,765 in all; final: lane 22,753, capture 30,526, top 40,291 | full-4, top-5 (as placed); l5, c5, top-11 (final) | met as placed |
 | Utilization | 52% capture, 54% lane | lane 57.1% final; capture 55.0% final | l5, c5 | capture met; lane over by 0.1 point beyond the 3-point band |
 | Strip aspect ratio | 5:1 | 707.3 x 143.6 um (4.92:1); lane 98.7 x 120.2 um, capture 241.5 x 120.2 um | full pass | met |
@@ -45,7 +45,7 @@ the kit's typical-only estimates, so every SRAM timing figure is an estimate.
 | SLVT share | <= 35% of cells | lane 10.3%, capture 6.4%, top 2.9% final | `scripts/check_targets.py` on l5, c5, top-11 | met |
 | Static IR drop | 1% per partition, 2% top | lane 0.77% (VSS) at a result SRAM; capture 0.91%; top 1.47% (VSS) | sign-off runs l5, c5, top-11 | met |
 | DRC, LVS | no class beyond a stock block's | lane, capture (l5, c5): no marker beyond a stock block's, LVS clean; top: no DRC deck marker beyond a stock block's, 6 router markers in one place, LVS 1 short at them | sign-off runs l5, c5, top-11 | partitions met; top missed |
-| Flat timing across both levels | >= 0 in every mode | func slow: setup -29.8 ps, hold -119.7 ps (fail_valid into the capture); fast hold -38.1 ps; shift slow hold -78.4 ps; SRAM margin 80.1 ps | `scripts/flat_timing.py` on the full-4 and top-7 sign-off runs (not rerun on l5, c5) | missed |
+| Flat timing across both levels | >= 0 in every mode | func slow: setup -50.2 ps (-14.9 ps on paths between the levels), hold -21.1 ps; func fast hold -107.4 ps (-27.0 ps between the levels); shift fast hold -66.2 ps; SRAM margin 130.5 ps | `scripts/flat_timing.py` on the l5, c5 and top-11 sign-off runs | missed |
 | Testbench on RTL | 12 runs pass, coverage 90% | 12 of 12; lines 99.4%, branches 99.4%; mutants 100% of 30, 85% of 20 in control logic | sign-off `--only lock,design,bench,coverage,mutants` | met |
 | Testbench on netlists | every run from three random starts and ones | lane's and capture's synthesized and final netlists pass | sign-off runs l5, c5 | partitions met |
 
