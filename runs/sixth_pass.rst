@@ -181,6 +181,13 @@ sessions pass::
 on paths between the levels setup is -14.9 ps and fast hold -27.0 ps. The SRAM
 path margin is 130.5 ps (80.1 ps on full-4 and top-7).
 
+Continuous integration
+----------------------
+
+``.ci/run`` in a clean clone with an empty HOME passed on 75747a0 (776 s) and
+on 1532e92 (635 s), the last commit that changed a flow script being
+4e473f7.
+
 What was not done in this pass
 ------------------------------
 
