@@ -77,6 +77,18 @@ $(BUILD)/rse_top/stamps/top_eco.var: FORCE
 	@echo "TOP_ECO=$(TOP_ECO)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# The top's last repair on the routed database, with one corner loaded in
+# each session: the slow one lists slew misses, the fast one mends them and
+# repairs hold on the AXI clocks' paths (flow/eco_top.tcl)
+SWAP_INPUT_rse_lane := 8_eco_repair
+SWAP_INPUT_rse_capture := 8_eco_repair
+SWAP_INPUT_rse_top := 8_eco_top
+$(BUILD)/rse_top/stamps/eco_top.sha: flow/setup.tcl flow/eco_top.tcl flow/port_clock.tcl $(BUILD)/rse_top/8_eco_repair.odb $(SDC_rse_top) FORCE
+	$(hash_inputs)
+$(BUILD)/rse_top/8_eco_top.odb: $(BUILD)/rse_top/stamps/eco_top.sha
+	$(call run_stage,rse_top,flow/eco_top.tcl,$(BUILD)/rse_top/8_eco_repair.odb,$(BUILD)/rse_top/eco_top_slew_pins.txt,slow)
+	$(call run_stage,rse_top,flow/eco_top.tcl,$(BUILD)/rse_top/8_eco_repair.odb,$@,fast)
+
 define level_rules
 synth-$(1): $(BUILD)/$(1)/synth/1_synth.v
 floorplan-$(1): $(BUILD)/$(1)/2_floorplan.odb
@@ -116,7 +128,7 @@ $(BUILD)/$(1)/5_scan.odb: $(BUILD)/$(1)/stamps/scan.sha
 # shows setup misses of up to 230 ps on AXI paths that neither corner has, so
 # those sessions load the slow corner alone and the top's hold is repaired in
 # three sessions of its own (flow/hold.tcl).
-$(BUILD)/$(1)/stamps/cts.sha: flow/setup.tcl flow/cts.tcl $(if $(filter rse_top,$(1)),flow/hold.tcl) $(BUILD)/$(1)/5_scan.odb $$(SDC_$(1)) FORCE
+$(BUILD)/$(1)/stamps/cts.sha: flow/setup.tcl flow/cts.tcl $(if $(filter rse_top,$(1)),flow/hold.tcl flow/port_clock.tcl) $(BUILD)/$(1)/5_scan.odb $$(SDC_$(1)) FORCE
 	$$(hash_inputs)
 $(BUILD)/$(1)/6_cts.odb: $(BUILD)/$(1)/stamps/cts.sha
 	$$(call run_stage,$(1),flow/cts.tcl,$(BUILD)/$(1)/5_scan.odb,$(if $(filter rse_top,$(1)),$(BUILD)/$(1)/6_cts_tree.odb,$$@),$$(SETUP_CORNERS_$(1)))
@@ -135,11 +147,12 @@ $(BUILD)/$(1)/8_eco_repair.odb: $(BUILD)/$(1)/stamps/eco.sha
 	rm -f $(BUILD)/$(1)/eco.spef
 	$$(call run_stage,$(1),flow/eco.tcl,$(BUILD)/$(1)/7_route.odb,$$@,$$(or $$(ECO_CORNERS_$(1)),$$(SETUP_CORNERS_$(1))))
 
-# Second ECO round: threshold-voltage swaps, with no new cells or wires
-$(BUILD)/$(1)/stamps/eco_swap.sha: flow/setup.tcl flow/eco_swap.tcl $(BUILD)/$(1)/8_eco_repair.odb $$(SDC_$(1)) FORCE
+# Second ECO round: threshold-voltage swaps, with no new cells or wires. At
+# the top it follows the fast-corner repair below.
+$(BUILD)/$(1)/stamps/eco_swap.sha: flow/setup.tcl flow/eco_swap.tcl $(BUILD)/$(1)/$(SWAP_INPUT_$(1)).odb $$(SDC_$(1)) FORCE
 	$$(hash_inputs)
 $(BUILD)/$(1)/8_eco.odb: $(BUILD)/$(1)/stamps/eco_swap.sha
-	$$(call run_stage,$(1),flow/eco_swap.tcl,$(BUILD)/$(1)/8_eco_repair.odb,$$@,slow fast)
+	$$(call run_stage,$(1),flow/eco_swap.tcl,$(BUILD)/$(1)/$(SWAP_INPUT_$(1)).odb,$$@,slow fast)
 
 scan-$(1): $(BUILD)/$(1)/5_scan.odb
 cts-$(1): $(BUILD)/$(1)/6_cts.odb

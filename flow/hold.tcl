@@ -53,6 +53,11 @@ estimate_parasitics -placement
 if {$label eq "all"} {
   repair_clock_nets -max_wire_length 60
   estimate_parasitics -placement
+
+  # Port registers brought to their mean clock arrival (flow/port_clock.tcl)
+  source flow/port_clock.tcl
+  port_clock::balance {fail_valid fail_last fail_data* cand_valid cand_last cand_data* fail_ready cand_ready
+    res_ready res_valid res_last res_data* rst_n s_axi_aresetn}
 }
 write_timing_summary $report_dir/hold_${label}_before.rpt
 if {$label eq "setup"} {

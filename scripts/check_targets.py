@@ -26,6 +26,11 @@ MACROS = {
     "rse_top": {"rse_lane": 4, "rse_capture": 1},
 }
 
+# Well taps: the floorplan puts one every 49.9 um (462 tap widths) in each
+# row, alternate rows half a pitch apart, and one at each end of a row. No
+# run of a row between taps may be longer than that pitch.
+TAP_PITCH_UM = 49.9
+
 # Physical cells that the counts leave out
 TAP_TYPES = {"CORE_WELLTAP"}
 FILL_TYPES = {"CORE_SPACER"}
@@ -111,6 +116,32 @@ def main():
         target = UTILIZATION_PCT[level]
         if abs(utilization - target) > UTILIZATION_TOLERANCE_PCT:
             miss(f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE_PCT} points of {target}%")
+
+    # Well taps in every row
+    taps_by_row = collections.defaultdict(list)
+    for inst in taps:
+        box = inst.getBBox()
+        taps_by_row[box.yMin()].append((box.xMin(), box.xMax()))
+    worst_gap = 0
+    worst_row = None
+    long_rows = 0
+    limit = TAP_PITCH_UM * dbu
+    for row in block.getRows():
+        box = row.getBBox()
+        spans = sorted(span for span in taps_by_row.get(box.yMin(), []) if span[0] >= box.xMin() and span[1] <= box.xMax())
+        edges = [box.xMin()] + [x for span in spans for x in span] + [box.xMax()]
+        gap = max(edges[i + 1] - edges[i] for i in range(0, len(edges), 2))
+        if gap > limit:
+            long_rows += 1
+        if gap > worst_gap:
+            worst_gap, worst_row = gap, row
+    if worst_row is None:
+        miss("no rows")
+    else:
+        print(f"tap_gap_um {worst_gap / dbu:.2f} worst in row {worst_row.getName()} at y {worst_row.getBBox().yMin() / dbu:.3f}")
+        if long_rows:
+            miss(f"{long_rows} rows have a run without a tap longer than {TAP_PITCH_UM} um, "
+                 f"up to {worst_gap / dbu:.2f} um in row {worst_row.getName()}")
 
     print(f"check_targets {level}: {len(misses)} misses")
     sys.exit(1 if misses else 0)

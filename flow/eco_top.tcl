@@ -1,0 +1,288 @@
+# The top's last repair on the routed database, with the fast corner alone
+#
+# The timing ECO before it (flow/eco.tcl) loads both corners, where the timer
+# gives the divided AXI clocks the slow corner's latency up to the divider at
+# the fast corner too, so it leaves the AXI clocks' paths out. After it,
+# top-12e still missed hold at the fast corner on 27 endpoints of those
+# paths, by up to 31.3 ps (a lock-up latch on axi_clk into
+# axi_in_reset_reg/SI). Sign-off reads each corner alone, as this session
+# does. The AXI paths keep 150 ps of setup slack or more at the slow corner
+# (flow/hold.tcl), which the hold buffers here do not use up.
+#
+# It also mends slew on the extracted wires. Top-12 and top-12e kept two
+# output buffers' inputs over the 320 ps limit (scan_out[37]: 404 ps): the
+# driver stands in the channel west of lane 3 and the port on the east edge,
+# so the net runs round the lane along a horizontal channel, which the route
+# stage's estimate did not see. A buffer goes halfway along that path.
+
+source flow/setup.tcl
+source flow/port_clock.tcl
+
+# Two sessions: CORNERS="slow" lists the load pins over their slew limit,
+# where slews are longest; CORNERS="fast" mends them and repairs hold.
+if {$level ne "rse_top" || $corners ni {slow fast}} {
+  error "flow/eco_top.tcl runs at the top with the slow or the fast corner alone"
+}
+set slew_list $build_dir/eco_top_slew_pins.txt
+define_process_corner -ext_model_index 0 X
+if {$corners eq "slow"} {
+  # Parasitics extracted from the input database, for both sessions
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_top_before.spef
+}
+read_spef -corner $corners $build_dir/eco_top_before.spef
+set ::clock_tree_built 1
+foreach sdc_file $::env(SDC_FILES) {
+  read_sdc $sdc_file
+}
+set_propagated_clock [all_clocks]
+write_timing_summary $report_dir/eco_top_before_$corners.rpt
+
+if {$corners eq "slow"} {
+  # Slew misses on the extracted wires: a pin, its limit, its slew, its slack
+  with_output_to_variable report {
+    report_check_types -max_slew -violators -no_line_splits
+  }
+  set slew_pins {}
+  foreach line [split $report \n] {
+    if {[string match *VIOLATED* $line]} {
+      lappend slew_pins [lindex $line 0]
+    } elseif {[regexp {^\s*\S+\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+} $line]} {
+      error "unparsed slew line: $line"
+    }
+  }
+  set slew_pins [lsort -unique $slew_pins]
+  puts "ECO top: [llength $slew_pins] pins over their slew limit at the slow corner: $slew_pins"
+  if {$::env(OUTPUT) ne $slew_list} {
+    error "the slow session writes $slew_list"
+  }
+  set channel [open $slew_list.new w]
+  puts $channel [join $slew_pins \n]
+  close $channel
+  file rename -force $slew_list.new $slew_list
+  exit
+}
+set channel [open $slew_list]
+set slew_pins [split [string trim [read $channel]]]
+close $channel
+
+# Only the AXI clocks' hold checks are repaired here
+set other_clocks [get_clocks {clk scan_clk}]
+set_false_path -hold -from $other_clocks -to $other_clocks
+set hold_slack [sta::worst_slack_cmd min]
+puts [format "ECO top: worst hold %.1f ps on the AXI clocks' paths before" [expr {1e12 * $hold_slack}]]
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set locked_here {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked_here [$inst getName]
+  }
+}
+global_route -start_incremental
+
+# A buffer halfway along the channel path from the driver to each load pin
+# that misses, carrying that load and the others within 20 um of it
+port_clock::channels
+set slew_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set dbu [$block getDbUnitsPerMicron]
+set touched [dict create]
+set mended 0
+foreach name $slew_pins {
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+    puts "ECO top: $name is not a load pin; left"
+    continue
+  }
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    puts "ECO top: $name has no driving cell; left"
+    continue
+  }
+  lassign [$driver getAvgXY] found dx dy
+  lassign [$iterm getAvgXY] found lx ly
+  set path [port_clock::channel_path $dx $dy $lx $ly]
+  set length 0
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    lassign [lindex $path [expr {$i - 1}]] xa ya
+    lassign [lindex $path $i] xb yb
+    set length [expr {$length + abs($xb - $xa) + abs($yb - $ya)}]
+  }
+  if {$length < 40 * $dbu} {
+    puts [format "ECO top: %s is %.1f um from its driver, not a long wire; left" $name [expr {$length / double($dbu)}]]
+    continue
+  }
+  lassign [lindex [port_clock::path_points $path [expr {$length / 2.0}]] 1] mx my
+  set buffer [odb::dbInst_create $block $slew_master slewbuf_$mended]
+  set new_net [odb::dbNet_create $block slewbuf_${mended}_net]
+  incr mended
+  set moved {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    lassign [$load getAvgXY] found x y
+    if {abs($x - $lx) + abs($y - $ly) <= 20 * $dbu} {
+      lappend moved $load
+    }
+  }
+  foreach load $moved {
+    $load disconnect
+    $load connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $buffer setLocation [expr {$mx - [$slew_master getWidth] / 2}] [expr {$my - [$slew_master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  dict set touched [$net getName] $net
+  dict set touched [$new_net getName] $new_net
+  puts [format "ECO top: %s at (%.1f, %.1f) on %s, %.1f um along its path, carries %d loads" [$buffer getName] \
+    [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}] [$net getName] [expr {$length / 2.0 / $dbu}] [llength $moved]]
+}
+
+# Hold on the AXI clocks' paths. The buffers are capped at 1% of the cells.
+if {[catch {repair_timing -hold -hold_margin 5 -repair_tns 100 -max_buffer_percent 1} message]} {
+  puts "ECO top: hold repair stopped: $message"
+}
+detailed_placement
+foreach name $locked_here {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Wires of every net whose pins changed are redrawn
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO top: [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_top_drc.rpt -droute_end_iter 16 -verbose 1
+
+# Taps in the south channel's keep-out under the capture
+# The floorplan takes them out with the keep-out, since the legalizer counts
+# a cell under a blockage as off its row, and no cell is placed there. With
+# every placement done, each row under the keep-out gets taps at the pitch of
+# the rows around it (49.9 um, 462 tap widths), counted on from the last tap west
+# of the keep-out so that no gap in the row is longer. A tap has no metal but
+# its M1 rails, which the rows' rails already draw.
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set tap_width [$tap_master getWidth]
+set tap_pitch [expr {462 * $tap_width}]
+# The keep-out is the one placement blockage that covers no partition
+set blockages {}
+foreach blockage [$block getBlockages] {
+  set area [$blockage getBBox]
+  set over_partition 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set part [$inst getBBox]
+      if {[$area xMin] < [$part xMax] && [$area xMax] > [$part xMin] && [$area yMin] < [$part yMax] && [$area yMax] > [$part yMin]} {
+        set over_partition 1
+      }
+    }
+  }
+  if {!$over_partition} {
+    lappend blockages $blockage
+  }
+}
+if {[llength $blockages] != 1} {
+  error "the top has [llength $blockages] placement blockages clear of the partitions, not the south channel's one"
+}
+set keep_out [[lindex $blockages 0] getBBox]
+set taps_added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] < [$keep_out yMin] || [$box yMax] > [$keep_out yMax] ||
+      [$box xMax] <= [$keep_out xMin] || [$box xMin] >= [$keep_out xMax]} {
+    continue
+  }
+  # Cells already in the row, and the last tap west of the keep-out
+  set occupied {}
+  set west_tap ""
+  set east_tap ""
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$cell yMin] != [$box yMin] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend occupied [list [$cell xMin] [$cell xMax]]
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+      if {[$cell xMin] < [$keep_out xMin] && ($west_tap eq "" || [$cell xMin] > $west_tap)} {
+        set west_tap [$cell xMin]
+      }
+      if {[$cell xMin] >= [$keep_out xMax] && ($east_tap eq "" || [$cell xMin] < $east_tap)} {
+        set east_tap [$cell xMin]
+      }
+    }
+  }
+  if {$west_tap eq ""} {
+    set west_tap [expr {[$box xMin] - $tap_pitch}]
+  }
+  set row_end [expr {$east_tap eq "" ? [$box xMax] : $east_tap}]
+  set x [expr {$west_tap + $tap_pitch}]
+  while {$x < $row_end} {
+    # The first free site at or before x, so that no gap grows
+    set placed 0
+    for {set try $x} {$try > $x - 40 * $tap_width && !$placed} {set try [expr {$try - $tap_width}]} {
+      set clear [expr {$try >= [$box xMin] && $try + $tap_width <= [$box xMax]}]
+      foreach span $occupied {
+        if {$try < [lindex $span 1] && $try + $tap_width > [lindex $span 0]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set tap [odb::dbInst_create $block $tap_master TAP_keepout_$taps_added]
+        $tap setOrient [$row getOrient]
+        $tap setLocation $try [$box yMin]
+        $tap setPlacementStatus FIRM
+        lappend occupied [list $try [expr {$try + $tap_width}]]
+        incr taps_added
+        set placed 1
+        set x $try
+      }
+    }
+    if {!$placed} {
+      error "no free site for a tap near x = [expr {$x / double($dbu)}] um in row [$row getName]"
+    }
+    set x [expr {$x + $tap_pitch}]
+  }
+}
+puts "ECO top: $taps_added taps in the keep-out under the capture"
+# Placement is over, and the keep-out goes with it, so that the legality
+# check reads the taps as on their rows and the fill covers these rows too
+odb::dbBlockage_destroy [lindex $blockages 0]
+global_connect
+check_placement -verbose
+write_db $::env(OUTPUT)
+
+# Timing on parasitics extracted after the database is written
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_top.spef
+read_spef -corner fast $build_dir/eco_top.spef
+write_timing_summary $report_dir/eco_top_after.rpt
+report_check_types -max_slew -violators -no_line_splits > $report_dir/eco_top_slew.rpt
+report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $report_dir/eco_top_hold.rpt
