@@ -203,8 +203,12 @@ for {set attempt 1} {1} {incr attempt} {
   if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name] || $attempt >= 5} {
     error $message
   }
-  set pin_name [string map {\\ {}} $pin_name]
-  set cell [$block findInst [join [lrange [split $pin_name /] 0 end-1] /]]
+  # The database keeps a bus bit's brackets escaped, as the router prints them
+  set cell_name [join [lrange [split $pin_name /] 0 end-1] /]
+  set cell [$block findInst $cell_name]
+  if {$cell eq "NULL"} {
+    set cell [$block findInst [string map {\\ {}} $cell_name]]
+  }
   if {$cell eq "NULL"} {
     error "DRT-1231 on $pin_name, whose cell is not found"
   }
