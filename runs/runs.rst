@@ -57,9 +57,11 @@ top-12   rse_top      route       -27.9     -132.8    -26.8      n/r          0 
 top-12   rse_top      sign-off    +6.3      0         -32.0      n/r          0        39,485 (5,210), VT swaps only
 top-12e  rse_top      ECO         +5.6      0         +2.5       n/r          0        1,383 hold buffers, 2,796 nets; no AXI
 top-12e  rse_top      sign-off    +5.6      0         -31.3      n/r          0        40,872 (5,311), side folder, by hand
-top13    rse_top      route       n/r       n/r       n/r        n/r          n/r      study, 30 ps hold margin, stopped
+top-12m  rse_top      route       n/r       n/r       n/r        n/r          n/r      study, 30 ps hold margin, stopped
+top-13   rse_top      route       -56.3     -757.3    -22.4      0            0        13 iterations, 1 h 04 min, 18.7 GB
+top-13   rse_top      ECO         n/r       n/r       n/r        0            619      1,369 hold buffers; DRT-1231, full reroute, 3 overlaps: stopped
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full
-pass, Second pass, Third pass, Fourth pass, Fifth pass, Sixth pass and
-Seventh pass.
+pass, Second pass, Third pass, Fourth pass, Fifth pass, Sixth pass,
+Seventh pass and Eighth pass.

@@ -1,0 +1,158 @@
+Eighth pass
+===========
+
+This pass changed the top's flow only: the port registers' clock after the
+tree, a last ECO stage with one corner loaded in each session, and taps in
+the rows under the capture's keep-out. ``make`` then built the top again on
+the same l5 and c7 views (top-13). No RTL changed, and the partitions'
+databases are as in the seventh pass (see the end). Figures are at the slow
+corner for setup and the fast corner for hold unless stated.
+
+Port registers' clock at the top
+--------------------------------
+
+Sign-off holds the registers on the top's port paths within 50 ps of their
+mean clock arrival (5% of the period). On top-12 the west channel's reset and
+link registers came 104 ps after the mean: their leaf buffers hung below
+``clkbuf_5_2_0_clk_core_regs`` in the channel west of the capture, through a
+detour along the north channel and four wire repeaters, the last of them
+driving about 200 um of wire around lane 0.
+
+``flow/port_clock.tcl``, run in the top's first hold session right after the
+long clock wires are split, finds the registers on the paths of the link,
+result and reset ports (576 on the register tree; sign-off counts 573) and
+their mean arrival at the slow corner. Each leaf buffer whose port registers
+come more than 20 ps after the mean is fed again from an earlier net of the
+same tree, through a chain of BUFx16f repeaters every 80 um along the
+channels (through the south or north channel where a partition stands in
+between). Every net above the leaf is tried, from the nearest up, on the
+placement estimate; the one that brings the registers nearest the mean
+stays, and buffers left driving nothing are removed. Above a clock gate the
+gate's clock pin moves instead, so that it keeps its registers. On the
+top-12 tree, by hand in a side folder and then in the ``make`` run (the same
+tree, the same lines)::
+
+  Port clock: 576 port registers on the register tree, mean arrival 1071.2 ps
+  Port clock: 2 leaf buffers on clknet_leaf_18__12601_, 8 port registers up to 26.2 ps late
+  Port clock:   fed from clknet_0__12601_ by 1 repeaters: -15.7 ps from the mean
+  Port clock: 8 leaf buffers on clknet_0__12603_, 64 port registers up to 60.2 ps late
+  Port clock:   fed from delaynet_41_clk by 1 repeaters: -0.3 ps from the mean
+  Port clock: 2 leaf buffers on net4018, 2 port registers up to 79.1 ps late
+  Port clock:   clkbuf_leaf_18_clk_core_regs from clknet_2_0_0_clk_core_regs by 5 repeaters: 31.1 ps late
+  Port clock:   fed from clknet_1_0_2_clk_core_regs by 4 repeaters: -26.9 ps from the mean
+
+A second pass of the same procedure on the result (side folder only) found
+no group more than 30 ps late. These are placement estimates; the routed
+figure is sign-off's, below.
+
+The last ECO at the top
+-----------------------
+
+``flow/eco_top.tcl`` is a stage of the top's own between the timing ECO
+(``8_eco_repair.odb``) and the swap round, which now reads its output
+(``8_eco_top.odb``). It runs twice, each time with one corner loaded, as
+sign-off reads them:
+
+- with the slow corner it extracts the input database's parasitics and lists
+  the load pins over their slew limit;
+- with the fast corner it puts a BUFx12f halfway along the channel path from
+  each such pin's driver to the pin, repairs hold on the AXI clocks' paths
+  alone (the other clocks' hold checks are false in this session; the
+  two-corner ECO before it leaves the AXI paths out because the timer then
+  mixes the corners in the divided clocks' latency), reroutes the changed
+  nets, and puts taps in the rows under the capture's keep-out.
+
+On top-12e's ECO database, in a side folder at 4 threads, it listed 4 slew
+pins at the slow corner (``output2324/A``, ``output2325/A``, ``output2334/A``,
+``output2336/A``, the port buffers of scan outputs whose drivers stand west of
+lane 3), put in 4 slew buffers and 29 hold buffers (35 endpoints), rerouted
+65 nets, and detailed routing reached no marker in 4 iterations. At the fast
+corner, AXI paths only: hold -31.3 ps (TNS -205.7 ps) before, +5.2 ps after;
+setup +186.5 ps.
+
+Taps under the capture
+----------------------
+
+The floorplan removes the taps inside the south channel's keep-out under the
+capture, because the legalizer counts a cell under a blockage as off its row,
+and nothing put them back. ``flow/eco_top.tcl`` now places them once every
+placement is done, at the floorplan's pitch (49.9 um) counted on from the
+last tap west of the keep-out, and then removes the keep-out so that the
+legality check and the fill take those rows like any other.
+``scripts/check_targets.py`` now holds every row to a tap at least every
+49.9 um. It failed on top-12 (24 rows, up to 299.3 um without a tap) and
+passes l5 and c7; on top-12e's ECO database with the new taps (107) it
+passed.
+
+Top-13 (``make``, l5 and c7 views)
+----------------------------------
+
+``make handoff`` found the partitions' stamps unchanged: the lane's and the
+capture's first ECO rounds ran again (``flow/eco.tcl`` had changed) and gave
+the same databases, so nothing after them ran. The floorplan, grid,
+placement and scan stages of the top matched top-12, and the tree stage
+onward ran.
+
+- Tree: 789 clock buffers; the first hold session put in 14,691 hold buffers
+  (top-12: 14,784), the AXI session 141; after the setup session, setup
+  +5.2 ps and hold -22.9 ps at the slow corner, on the placement estimate.
+- Route stage: the first hold repair put in 247 buffers (1,237 endpoints;
+  top-12: 1,773). After its full global route (no overflow) setup -8.4 ps,
+  fast hold -20.5 ps, hold TNS -1,104 ps. Detailed routing: 13 iterations,
+  1 h 04 min at 8 threads, 18.7 GB, no marker. On the extracted parasitics:
+  setup -56.3 ps (TNS -757.3 ps), fast hold -22.4 ps (TNS -1,924 ps); the
+  worst setup paths end at ``u_readout.selected_word`` registers, as on top-12.
+
+The timing ECO (``TOP_ECO=1``) then resized 11 cells to a faster threshold
+voltage for setup (-56.3 to +5.0 ps on its estimate), put in 2 slew buffers
+and 1,369 hold buffers (927 endpoints), and took the wires off 2,714 nets.
+Detailed routing stopped in its third iteration (5,294 and 664 markers
+before) with DRT-1231 on ``lane_tw_thru_in[330]_reg/SI``, a pin the repair had
+not touched. The script's fallback took the wires off all 41,451 routed nets
+and routed the top again in full: 16 iterations, 1 h 00 min, ending at 619
+markers (18,288 after the first; spread over the channels, up to 78 in one
+20 um square), and then ``check_placement`` failed on three hold buffers that
+overlap inverters (``hold12481`` and ``_14218_``, ``hold12939`` and
+``_14159_``, ``hold6115`` and ``_14149_``; DPL-0005, DPL-0011), so the stage
+stopped without writing its database. Neither the full fallback nor the
+overlaps had been seen on top-12e, whose ECO routed clean from the same
+route-stage settings. The last ECO now handles DRT-1231 locally, by taking
+the wires off the nets around the pin only; the timing ECO's own fallback is unchanged in this pass, because a
+change to ``flow/eco.tcl`` reruns the partitions' first rounds.
+
+Top-13p: the same route with the timing ECO passing through
+-----------------------------------------------------------
+
+``make TOP_ECO=0 handoff`` then ran from the same routed database (the
+``TOP_ECO`` setting is an input of the ECO stage's stamp): the timing ECO
+passed the route stage's database through, and the last ECO ran on it. Its
+slow session listed 12 pins over the slew limit::
+
+  ECO top: 12 pins over their slew limit at the slow corner: _14149_/Y _14159_/Y _14171_/Y _14218_/Y hold20669/A {u_lane1/tw_thru_in[105]} {u_lane1/tw_thru_in[36]} {u_lane1/tw_thru_in[83]} {u_lane1/tw_thru_in[95]} {u_lane1/tw_word[105]} {u_lane1/tw_word[36]} {u_lane1/tw_word[95]}
+
+The four inverter outputs are drivers, not loads, and ``hold20669/A`` lies
+31.7 um from its driver, so the stage left those five to the swap round; the
+seven lane 1 pins got seven buffers in the channel west of the capture (where
+two pins share a net, the second buffer hangs below the first). The fast
+session found the AXI clocks' paths at -35.0 ps of hold (26 endpoints) and
+put in 50 hold buffers; 96 nets lost their wires. Detailed routing stood at
+644 and 260 markers after its first two iterations and then stopped on
+DRT-1231 at ``lane_tw_thru_in[330]_reg/SI``, the same pin as in the timing
+ECO, a net that neither repair had touched. The stage's fallback stopped
+too, because it looked the cell up without the escaped brackets that the
+database keeps; that is corrected, and the stage runs again.
+
+Own checks
+----------
+
+- ``scripts/check_targets.py`` now checks the taps of every row: on l5 and c7
+  the longest run without a tap is 49.8 um (pass); top-12 fails (24 rows, up
+  to 299.3 um); top-12e's ECO database with the 107 taps of the last ECO
+  stage passes.
+
+CI
+--
+
+``.ci/run`` passed in a clean clone with an empty HOME on 1843420 (675 s),
+which holds the Makefile and ``scripts/check_targets.py`` as they now stand.
+The later commits change only ``flow/eco_top.tcl``, which CI does not run.

@@ -25,7 +25,13 @@ shift; port skew 0.105 ns at one link register group; slew on 2 pins up to 404 p
 Its timing ECO (`TOP_ECO=1`, now the default), run stage by stage in a side folder with the
 committed scripts (top-12e, `build/signoff/rse_top_12e`, not a `make` run), leaves hold at
 -31.3 ps on 27 endpoints at FF only, setup +5.6 ps, with the same port skew and slew misses
-(`runs/seventh_pass.rst`). `signoff/pending` lists every open item with its figure.
+(`runs/seventh_pass.rst`). The eighth pass (`runs/eighth_pass.rst`) added, at the top only, a
+rebalancing of the port registers' clock after the tree, a last ECO stage with one corner loaded
+in each session (slew on the extracted wires, AXI-clock hold, taps under the capture's keep-out),
+and a tap check. Its `make` run top-13 stopped in the timing ECO (a router fallback ended at 619
+markers and three overlapping cells), and top-13p, the same route with that ECO passing through,
+is in its last ECO stage; neither has a sign-off run yet. `signoff/pending` lists every open item
+with its figure.
 
 **RTL freeze** is declared at commit 747ebec. After it an RTL change needs a reason from a report,
 a review or a failing test, written in its commit and in `runs/`.
@@ -46,6 +52,7 @@ the kit's typical-only estimates, so every SRAM timing figure is an estimate.
 | Strip aspect ratio | 5:1 | 707.3 x 143.6 um (4.92:1); lane 98.7 x 120.2 um, capture 241.5 x 120.2 um | full pass | met |
 | Scan chains | <= 48, each < 700 flops | 48: top 11 of 564 to 565 (top-11; 560 on top-7), capture 8 x 636 and 1 x 637, lane 7 x 487 (486 to 487 in the shift run); the shift simulation passed through all 48 chains of the full-4 and top-7 final netlists, through the 7 and 9 chains of the l5 and c5 netlists and all 48 of top-11 (sixth pass), and through the chains of c7 and all 48 of top-12 (seventh pass) | chain check, `scripts/scan_shift.py` | met |
 | SLVT share | <= 35% of cells | lane 10.3%, capture 6.4%, top 3.1% final | `scripts/check_targets.py` on l5, c7, top-12 | met |
+| Well taps in every row | a tap at least every 49.9 um (the floorplan's pitch) | lane, capture: 49.8 um at most; top-12: 24 rows under the capture's keep-out, up to 299.3 um without a tap | `scripts/check_targets.py` on l5, c7, top-12 | top missed (the last ECO stage now places them) |
 | Static IR drop | 1% per partition, 2% top | lane 0.77% (VSS) at a result SRAM; capture 0.91%; top 1.47% (VSS) | sign-off runs l5, c7, top-12 | met |
 | DRC, LVS | no class beyond a stock block's | lane, capture, top (l5, c7, top-12): no marker beyond a stock block's, no router marker, LVS clean | sign-off runs l5, c7, top-12 | met |
 | Flat timing across both levels | >= 0 in every mode | with the top's ECO (top-12e): slow corner met (setup +5.6 ps, +25.5 ps between the levels; hold +16.4 ps); fast hold -46.0 ps (-8.4 ps between the levels), shift fast -46.4 ps; without it (top-12): func slow hold -15.4 ps, fast -45.8 ps; SRAM margin 130.5 ps | `scripts/flat_timing.py` on the l5, c7 and top-12e / top-12 sign-off runs | missed (fast hold) |
