@@ -116,7 +116,15 @@ overlap inverters (``hold12481`` and ``_14218_``, ``hold12939`` and
 ``_14159_``, ``hold6115`` and ``_14149_``; DPL-0005, DPL-0011), so the stage
 stopped without writing its database. Neither the full fallback nor the
 overlaps had been seen on top-12e, whose ECO routed clean from the same
-route-stage settings. The last ECO now handles DRT-1231 locally, by taking
+route-stage settings. The overlaps come from the slew repair: it resized four
+inverters (``RSZ-0039``, 4 instances), ``_14218_``, ``_14159_`` and ``_14149_``
+among them, from INVx1 to a wider cell while they were locked, and on the
+route stage's database each stands flush against the hold buffer that later
+overlapped it (``_14218_`` ends at x = 227.664 um, where ``hold12481`` begins).
+The legalizer does not move a locked cell, so the wider inverters stayed on
+their neighbours. The script should release a locked cell whose master the
+repair changed before it legalizes; that change to ``flow/eco.tcl`` is not
+made in this pass (it reruns the partitions' first rounds). The last ECO now handles DRT-1231 locally, by taking
 the wires off the nets around the pin only; the timing ECO's own fallback is unchanged in this pass, because a
 change to ``flow/eco.tcl`` reruns the partitions' first rounds.
 
