@@ -184,7 +184,7 @@ global_route -end_incremental
 # The router can stop on a pin that it finds without an access point
 # (DRT-1231), on a net that the repair did not touch: top-13's timing ECO
 # stopped so on lane_tw_thru_in[330]_reg/SI. Each time, every net of that
-# pin's cell and of the cells within 2 um of it loses its wires, which are
+# pin's cell and of the cells within 2 um of it (partitions aside) loses its wires, which are
 # drawn again, and the router runs once more, at most five times.
 set reach_dbu [expr {round(2.0 * $dbu)}]
 for {set attempt 1} {1} {incr attempt} {
@@ -216,6 +216,11 @@ for {set attempt 1} {1} {incr attempt} {
   set redrawn [dict create]
   global_route -start_incremental
   foreach inst [$block getInsts] {
+    # A partition is not a neighbour: on top-13p u_lane2 stood within 2 um
+    # of the pin, and its nets took the count from 157 to 2,262
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
     set box [$inst getBBox]
     if {[$box xMax] < [$area xMin] - $reach_dbu || [$box xMin] > [$area xMax] + $reach_dbu ||
         [$box yMax] < [$area yMin] - $reach_dbu || [$box yMin] > [$area yMax] + $reach_dbu} {
