@@ -148,7 +148,17 @@ put in 50 hold buffers; 96 nets lost their wires. Detailed routing stood at
 DRT-1231 at ``lane_tw_thru_in[330]_reg/SI``, the same pin as in the timing
 ECO, a net that neither repair had touched. The stage's fallback stopped
 too, because it looked the cell up without the escaped brackets that the
-database keeps; that is corrected, and the stage runs again.
+database keeps.
+
+With that corrected, the stage ran again and gave the same repair. The
+router stopped on the same pin in its third iteration, and the fallback took
+the wires off the nets around it: 2,262 nets, because the partition
+``u_lane2`` stands within 2 um of that flop and all of its nets were counted
+(the cells around the pin alone have 157). Detailed routing then started
+again at 17,197 markers after its first iteration, about as many as a full
+route. The fallback now leaves partitions out (commit 7140c29); top-13p goes
+on with the version before it, so its last ECO is not what the committed
+script would do now.
 
 Own checks
 ----------
@@ -164,3 +174,26 @@ CI
 ``.ci/run`` passed in a clean clone with an empty HOME on 1843420 (675 s),
 which holds the Makefile and ``scripts/check_targets.py`` as they now stand.
 The later commits change only ``flow/eco_top.tcl``, which CI does not run.
+
+State of the build folder
+-------------------------
+
+``build/`` holds l5 and c7 as before, and top-13's stages through routing.
+The top's ECO stage holds top-13p's pass-through (``TOP_ECO=0``), and its
+last ECO stage was running when this record was written. ``flow/eco_top.tcl``
+changed after that stage began, so the next ``make`` runs it again. Not run
+this pass: ``make signoff`` from a clean checkout, a sign-off of top-13 or
+top-13p, the flat timing, scan shift and four-state checks on them.
+
+Next steps
+----------
+
+- ``flow/eco.tcl``: release a locked cell whose master the repair changed
+  before legalizing, and replace the full-reroute fallback on DRT-1231 with
+  the local one of ``flow/eco_top.tcl`` (both rerun the partitions' first
+  rounds, which must give their databases again byte for byte).
+- Why the router finds ``lane_tw_thru_in[330]_reg/SI`` without an access
+  point in its third iteration, on a net that no repair touched, in both
+  ECO stages of top-13.
+- A sign-off run of the top with the rebalanced port registers, to see the
+  routed port skew.

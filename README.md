@@ -30,7 +30,8 @@ rebalancing of the port registers' clock after the tree, a last ECO stage with o
 in each session (slew on the extracted wires, AXI-clock hold, taps under the capture's keep-out),
 and a tap check. Its `make` run top-13 stopped in the timing ECO (a router fallback ended at 619
 markers and three overlapping cells), and top-13p, the same route with that ECO passing through,
-is in its last ECO stage; neither has a sign-off run yet. `signoff/pending` lists every open item
+was still routing in its last ECO stage when this was written (the router stopped on a pin
+without an access point, and the fallback took in a lane's nets); neither has a sign-off run. `signoff/pending` lists every open item
 with its figure.
 
 **RTL freeze** is declared at commit 747ebec. After it an RTL change needs a reason from a report,
