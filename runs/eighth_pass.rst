@@ -103,6 +103,13 @@ onward ran.
   setup -56.3 ps (TNS -757.3 ps), fast hold -22.4 ps (TNS -1,924 ps); the
   worst setup paths end at ``u_readout.selected_word`` registers, as on top-12.
 
+.. image:: pictures/rse_top_13_route.png
+   :alt: Top-13 after the route stage, no router marker
+
+The route stage's picture (``build/rse_top/reports/route.png``, scaled): the
+partitions in their strip, the fail link's pins on the south edge, the result
+link's on the north, and the AXI and test pins at both ends.
+
 The timing ECO (``TOP_ECO=1``) then resized 11 cells to a faster threshold
 voltage for setup (-56.3 to +5.0 ps on its estimate), put in 2 slew buffers
 and 1,369 hold buffers (927 endpoints), and took the wires off 2,714 nets.
