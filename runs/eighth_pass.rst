@@ -107,8 +107,9 @@ onward ran.
    :alt: Top-13 after the route stage, no router marker
 
 The route stage's picture (``build/rse_top/reports/route.png``, scaled): the
-partitions in their strip, the fail link's pins on the south edge, the result
-link's on the north, and the AXI and test pins at both ends.
+four lanes and the capture in their strip, the top's cells in the channels
+around them, and the pin groups on the south and north edges and at both
+ends.
 
 The timing ECO (``TOP_ECO=1``) then resized 11 cells to a faster threshold
 voltage for setup (-56.3 to +5.0 ps on its estimate), put in 2 slew buffers
