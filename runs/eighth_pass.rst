@@ -183,25 +183,80 @@ CI
 which holds the Makefile and ``scripts/check_targets.py`` as they now stand.
 The later commits change only ``flow/eco_top.tcl``, which CI does not run.
 
+Top-13p: the end of the run and its sign-off
+--------------------------------------------
+
+Detailed routing after the fallback took 16 iterations and ended at 250
+markers (17,197, 4,484 and 3,740 after its first three). On the last ECO's
+extraction, at the fast corner, with the other clocks' hold left out: setup
++195.8 ps, AXI hold +6.1 ps. The taps went in (107). The swap round then
+made 38 swaps (22 for setup, 12 for hold, 4 slew drivers to SLVT), slow setup
++5.7 ps, fast hold -18.9 ps; it read the route stage's parasitics, since it
+looks for ``eco.spef``, which a passed-through timing ECO does not write, and
+not for the last ECO's ``eco_top.spef`` (to be corrected). The final stage,
+GDS and hand-off constraints followed, and the sign-off ran
+(``build/signoff/rse_top_13p``, 20 min)::
+
+  SIGNOFF FAIL rse_top (not signed off): 25 passed; failed: routing, electrical; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+  hold/func/TT -0.007376 ns (at least 0), lane_bc_word[1858]_reg/QN to u_lane3/bc_word[250]; 34 of 14747 endpoints miss, by 0.1156 ns in all
+  hold/func/FF -0.019127 ns (at least 0), u_reset.core_reset_sync_n_reg/QN to u_reset.west_rst_n_reg/D; 215 of 14747 endpoints miss, by 1.759 ns in all
+  port_skew/func/SS/clk 0.10386 ns (at most 0.05), axi_in_reset_reg/CLK at 1.182, mean 1.079; 19 of 573 port registers over
+  port_skew/func/TT/clk 0.087575 ns (at most 0.05), axi_in_reset_reg/CLK at 0.9198, mean 0.8322; 1 of 573 port registers over
+  port_skew/func/FF/clk 0.079072 ns (at most 0.05), axi_in_reset_reg/CLK at 0.7745, mean 0.6954; 1 of 573 port registers over
+  rules/Metal_Spacing/M6 1 in .../routing/violations.txt: VSS and bce_word[97] at 482.140 56.221 um
+  slew/func/SS 0 pins over; worst output2334/A 0.3098 ns (at most 0.32)
+
+``electrical`` failed only on its pending row: slew now passes at every
+corner (309.8 ps at the worst, on top-12 404 ps on 2 pins), so the row is
+removed. What the changes of this pass did:
+
+- Slew: met, by the last ECO's buffers on the lane 1 pins and the swap
+  round's SLVT drivers.
+- AXI-clock hold: the worst hold path is no longer an AXI path. At FF it is
+  now the reset path ``u_reset.core_reset_sync_n_reg`` to
+  ``u_reset.west_rst_n_reg``, and the 215 endpoints are of the kind that the timing ECO,
+  passed through here, repairs (top-12 without it: 408, -32.0 ps).
+- Port skew: 0.104 ns at SS, as before, but at TT and FF one register is over
+  where 19 were. That register, ``axi_in_reset_reg``, is still clocked through
+  the old chain (``clkbuf_leaf_106_clk_core_regs`` on ``net4018``, below
+  ``wire4019`` and ``wire4020``): ``flow/port_clock.tcl`` looked only at the
+  link, result and reset ports, and sign-off also counts the clk-clocked
+  registers on the AXI ports' paths (the constraints false-path this one to
+  the AXI outputs). The two other leaf buffers on ``net4018`` were moved.
+- Taps: ``scripts/check_targets.py`` on the final database: 0 misses, the
+  longest run without a tap 49.8 um; 39,555 cells, SLVT 3.1%, utilization
+  81.3%. The ``top_taps`` pending row is removed.
+- Routing: one M6 spacing marker (the last ECO's router left 250 of its own),
+  against none on top-12 and top-12e.
+
+Setup +1.8 ps (``cand_data[180]`` to ``u_loader.head_beat[180]_reg``), SS hold
++12.6 ps, TT clock slew 58.5 ps, IR drop 1.47%, DRC and LVS clean. The scan
+shift simulation passed through all 48 chains of the top-13p netlist (703
+shift cycles, SCAN PASS).
+
+.. image:: pictures/rse_top_13p_final.png
+   :alt: Top-13p, final
+
 State of the build folder
 -------------------------
 
-``build/`` holds l5 and c7 as before, and top-13's stages through routing.
-The top's ECO stage holds top-13p's pass-through (``TOP_ECO=0``), and its
-last ECO stage was running when this record was written. ``flow/eco_top.tcl``
-changed after that stage began, so the next ``make`` runs it again. Not run
-this pass: ``make signoff`` from a clean checkout, a sign-off of top-13 or
-top-13p, the flat timing, scan shift and four-state checks on them.
+``build/`` holds l5 and c7 as before, and top-13p through its sign-off
+(``build/signoff/rse_top_13p``). ``flow/eco_top.tcl`` changed after its stage
+ran (the fallback's partitions), so the next ``make`` runs that stage again.
+Not run this pass: ``make signoff`` from a clean checkout, the flat timing
+and the four-state simulation on top-13p.
 
 Next steps
 ----------
 
+- ``flow/port_clock.tcl``: count the clk-clocked registers on the AXI ports'
+  paths too (``axi_in_reset_reg``).
 - ``flow/eco.tcl``: release a locked cell whose master the repair changed
   before legalizing, and replace the full-reroute fallback on DRT-1231 with
   the local one of ``flow/eco_top.tcl`` (both rerun the partitions' first
   rounds, which must give their databases again byte for byte).
+- ``flow/eco_swap.tcl``: read the last ECO's parasitics at the top.
 - Why the router finds ``lane_tw_thru_in[330]_reg/SI`` without an access
   point in its third iteration, on a net that no repair touched, in both
   ECO stages of top-13.
-- A sign-off run of the top with the rebalanced port registers, to see the
-  routed port skew.

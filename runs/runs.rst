@@ -60,6 +60,8 @@ top-12e  rse_top      sign-off    +5.6      0         -31.3      n/r          0 
 top-12m  rse_top      route       n/r       n/r       n/r        n/r          n/r      study, 30 ps hold margin, stopped
 top-13   rse_top      route       -56.3     -757.3    -22.4      0            0        13 iterations, 1 h 04 min, 18.7 GB
 top-13   rse_top      ECO         n/r       n/r       n/r        0            619      1,369 hold buffers; DRT-1231, full reroute, 3 overlaps: stopped
+top-13p  rse_top      last ECO    n/r       n/r       +6.1 AXI   n/r          250      7 slew + 50 hold buffers, 107 taps; DRT-1231 fallback
+top-13p  rse_top      sign-off    +1.8      0         -19.1      n/r          1        39,555 (5,218), TOP_ECO=0
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full

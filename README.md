@@ -29,10 +29,13 @@ committed scripts (top-12e, `build/signoff/rse_top_12e`, not a `make` run), leav
 rebalancing of the port registers' clock after the tree, a last ECO stage with one corner loaded
 in each session (slew on the extracted wires, AXI-clock hold, taps under the capture's keep-out),
 and a tap check. Its `make` run top-13 stopped in the timing ECO (a router fallback ended at 619
-markers and three overlapping cells), and top-13p, the same route with that ECO passing through,
-was still routing in its last ECO stage when this was written (the router stopped on a pin
-without an access point, and the fallback took in a lane's nets); neither has a sign-off run. `signoff/pending` lists every open item
-with its figure.
+markers and three overlapping cells). Top-13p, the same route built by `make` with that ECO
+passing through (`TOP_ECO=0`), gives SIGNOFF FAIL (`build/signoff/rse_top_13p`): one M6 spacing
+marker, and a pending row for slew, which now passes (309.8 ps at worst); open are hold
+(-19.1 ps at FF on 215 endpoints, -7.4 ps at TT) and port skew (0.104 ns at SS at
+`axi_in_reset_reg`, a register on the AXI ports' paths that the rebalancing did not cover; one
+register over at TT and FF). Setup +1.8 ps, DRC, LVS and IR drop (1.47%) pass, and the taps are
+complete. `signoff/pending` lists every open item with its figure.
 
 **RTL freeze** is declared at commit 747ebec. After it an RTL change needs a reason from a report,
 a review or a failing test, written in its commit and in `runs/`.
@@ -44,7 +47,7 @@ the kit's typical-only estimates, so every SRAM timing figure is an estimate.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup and hold in every mode, slow and fast corners, extracted | >= 0 | lane: setup +23.1 ps, hold +5.9 ps; capture: setup +114.1 ps, hold +5.9 ps (all modes); top: setup +6.3 ps (SS), hold +2.5 ps (SS), -16.4 ps (TT), -32.0 ps (FF), -26.8 ps in shift (FF); with the timing ECO setup +5.6 ps, hold met except -31.3 ps at FF on 27 endpoints | sign-off runs l5, c7, top-12 (no timing ECO), top-12e (ECO, side folder) | lane, capture met; top hold missed |
+| Setup and hold in every mode, slow and fast corners, extracted | >= 0 | lane: setup +23.1 ps, hold +5.9 ps; capture: setup +114.1 ps, hold +5.9 ps (all modes); top: setup +6.3 ps (SS), hold +2.5 ps (SS), -16.4 ps (TT), -32.0 ps (FF), -26.8 ps in shift (FF); with the timing ECO setup +5.6 ps, hold met except -31.3 ps at FF on 27 endpoints; top-13p (last ECO, no timing ECO): setup +1.8 ps, hold +12.6 ps (SS), -7.4 ps (TT), -19.1 ps (FF, 215 endpoints) in every mode | sign-off runs l5, c7, top-12 (no timing ECO), top-12e (ECO, side folder), top-13p | lane, capture met; top hold missed |
 | Sustained throughput | <= 320 cycles per die | 281 cycles per die average, worst gap 318 | bench `+test=workload` | met |
 | MBIST march, all 32 macros | < 6,000 cycles | 2,626 cycles | bench `+test=mbist` | met |
 | SRAM path margin (requirement 8) | 25 ps beyond uncertainty | 130.5 ps flat (capture), lane 191.8 ps | `scripts/flat_timing.py` on the l5, c7 and top-12 sign-off runs | met |
@@ -53,7 +56,7 @@ the kit's typical-only estimates, so every SRAM timing figure is an estimate.
 | Strip aspect ratio | 5:1 | 707.3 x 143.6 um (4.92:1); lane 98.7 x 120.2 um, capture 241.5 x 120.2 um | full pass | met |
 | Scan chains | <= 48, each < 700 flops | 48: top 11 of 564 to 565 (top-11; 560 on top-7), capture 8 x 636 and 1 x 637, lane 7 x 487 (486 to 487 in the shift run); the shift simulation passed through all 48 chains of the full-4 and top-7 final netlists, through the 7 and 9 chains of the l5 and c5 netlists and all 48 of top-11 (sixth pass), and through the chains of c7 and all 48 of top-12 (seventh pass) | chain check, `scripts/scan_shift.py` | met |
 | SLVT share | <= 35% of cells | lane 10.3%, capture 6.4%, top 3.1% final | `scripts/check_targets.py` on l5, c7, top-12 | met |
-| Well taps in every row | a tap at least every 49.9 um (the floorplan's pitch) | lane, capture: 49.8 um at most; top-12: 24 rows under the capture's keep-out, up to 299.3 um without a tap | `scripts/check_targets.py` on l5, c7, top-12 | top missed (the last ECO stage now places them) |
+| Well taps in every row | a tap at least every 49.9 um (the floorplan's pitch) | lane, capture, top-13p: 49.8 um at most (top-12: 24 rows under the capture's keep-out, up to 299.3 um) | `scripts/check_targets.py` on l5, c7, top-13p, top-12 | met |
 | Static IR drop | 1% per partition, 2% top | lane 0.77% (VSS) at a result SRAM; capture 0.91%; top 1.47% (VSS) | sign-off runs l5, c7, top-12 | met |
 | DRC, LVS | no class beyond a stock block's | lane, capture, top (l5, c7, top-12): no marker beyond a stock block's, no router marker, LVS clean | sign-off runs l5, c7, top-12 | met |
 | Flat timing across both levels | >= 0 in every mode | with the top's ECO (top-12e): slow corner met (setup +5.6 ps, +25.5 ps between the levels; hold +16.4 ps); fast hold -46.0 ps (-8.4 ps between the levels), shift fast -46.4 ps; without it (top-12): func slow hold -15.4 ps, fast -45.8 ps; SRAM margin 130.5 ps | `scripts/flat_timing.py` on the l5, c7 and top-12e / top-12 sign-off runs | missed (fast hold) |
