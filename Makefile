@@ -83,7 +83,7 @@ $(BUILD)/rse_top/stamps/top_eco.var: FORCE
 SWAP_INPUT_rse_lane := 8_eco_repair
 SWAP_INPUT_rse_capture := 8_eco_repair
 SWAP_INPUT_rse_top := 8_eco_top
-$(BUILD)/rse_top/stamps/eco_top.sha: flow/setup.tcl flow/eco_top.tcl flow/port_clock.tcl $(BUILD)/rse_top/8_eco_repair.odb $(SDC_rse_top) FORCE
+$(BUILD)/rse_top/stamps/eco_top.sha: flow/setup.tcl flow/eco_top.tcl flow/eco_common.tcl flow/port_clock.tcl $(BUILD)/rse_top/8_eco_repair.odb $(SDC_rse_top) FORCE
 	$(hash_inputs)
 $(BUILD)/rse_top/8_eco_top.odb: $(BUILD)/rse_top/stamps/eco_top.sha
 	$(call run_stage,rse_top,flow/eco_top.tcl,$(BUILD)/rse_top/8_eco_repair.odb,$(BUILD)/rse_top/eco_top_slew_pins.txt,slow)
@@ -141,7 +141,7 @@ $(BUILD)/$(1)/stamps/route.sha: flow/setup.tcl flow/route.tcl $(if $(filter rse_
 $(BUILD)/$(1)/7_route.odb $(BUILD)/$(1)/reports/route_drc.rpt &: $(BUILD)/$(1)/stamps/route.sha
 	$$(call run_stage,$(1),flow/route.tcl,$(BUILD)/$(1)/6_cts.odb,$$@,$$(or $$(ROUTE_CORNERS_$(1)),$$(SETUP_CORNERS_$(1))))
 
-$(BUILD)/$(1)/stamps/eco.sha: flow/setup.tcl flow/eco.tcl flow/clock_pins.tcl $(BUILD)/$(1)/7_route.odb $(BUILD)/$(1)/reports/route_drc.rpt $$(SDC_$(1)) $(if $(filter rse_top,$(1)),$(BUILD)/$(1)/stamps/top_eco.var) FORCE
+$(BUILD)/$(1)/stamps/eco.sha: flow/setup.tcl flow/eco.tcl flow/eco_common.tcl flow/clock_pins.tcl $(BUILD)/$(1)/7_route.odb $(BUILD)/$(1)/reports/route_drc.rpt $$(SDC_$(1)) $(if $(filter rse_top,$(1)),$(BUILD)/$(1)/stamps/top_eco.var) FORCE
 	$$(hash_inputs)
 $(BUILD)/$(1)/8_eco_repair.odb: $(BUILD)/$(1)/stamps/eco.sha
 	rm -f $(BUILD)/$(1)/eco.spef

@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 
 source flow/setup.tcl
+source flow/eco_common.tcl
 
 # Timing on the routed stage's extracted parasitics
 # The constraints follow the parasitics, so that the port budgets' reference
@@ -216,6 +217,7 @@ if {$markers_only} {
       puts "ECO: hold repair stopped: $message"
     }
   }
+  release_resized_overlaps $block $before $locked_here
   detailed_placement
   foreach name $locked_here {
     set inst [$block findInst $name]
@@ -362,32 +364,9 @@ foreach {name net} $touched {
 puts "ECO: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-# Detailed routing
-# Should the router still stop on a pin without an access point (DRT-1231),
-# every signal net loses its wires, the design is routed globally again in
-# full and the router runs once more.
-if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 16 -verbose 1} message]} {
-  if {![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set redrawn 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr redrawn
-    }
-  }
-  puts "ECO: detailed routing stopped on DRT-1231; all $redrawn routed nets drawn again"
-  # The route stage's layer adjustments (flow/route.tcl)
-  if {$level eq "rse_top"} {
-    set_global_routing_layer_adjustment M2-M3 0.25
-    set_global_routing_layer_adjustment M4-M7 0.10
-  } else {
-    set_global_routing_layer_adjustment M2-M6 0.25
-  }
-  global_route -guide_file $build_dir/eco.guide -congestion_iterations 50
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 16 -verbose 1
-}
+# Detailed routing, with the local fallback on a pin without an access point
+# (flow/eco_common.tcl)
+detailed_route_retry $block $report_dir/eco_drc.rpt $build_dir/logs/eco_route
 check_placement -verbose
 write_db $::env(OUTPUT)
 

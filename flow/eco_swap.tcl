@@ -30,12 +30,21 @@
 
 source flow/setup.tcl
 
-# The first round writes eco.spef only when it changed the design (the
-# Makefile deletes an older one before that round); otherwise its output is
-# the routed database, whose parasitics are the route stage's.
-set spef_file $build_dir/eco.spef
-if {![file exists $spef_file]} {
-  set spef_file $build_dir/route.spef
+# At the top the input is the last ECO's database (flow/eco_top.tcl), which
+# always writes eco_top.spef; top-13p's swap round read route.spef instead.
+# At a partition, the first round writes eco.spef only when it changed the
+# design (the Makefile deletes an older one before that round); otherwise
+# its output is the routed database, whose parasitics are the route stage's.
+if {$level eq "rse_top"} {
+  set spef_file $build_dir/eco_top.spef
+  if {![file exists $spef_file]} {
+    error "the last ECO's parasitics $spef_file are missing"
+  }
+} else {
+  set spef_file $build_dir/eco.spef
+  if {![file exists $spef_file]} {
+    set spef_file $build_dir/route.spef
+  }
 }
 puts "SWAP: parasitics from $spef_file"
 foreach corner $corners {

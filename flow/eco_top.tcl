@@ -17,6 +17,7 @@
 
 source flow/setup.tcl
 source flow/port_clock.tcl
+source flow/eco_common.tcl
 
 # Two sessions: CORNERS="slow" lists the load pins over their slew limit,
 # where slews are longest; CORNERS="fast" mends them and repairs hold.
@@ -149,6 +150,7 @@ foreach name $slew_pins {
 if {[catch {repair_timing -hold -hold_margin 5 -repair_tns 100 -max_buffer_percent 1} message]} {
   puts "ECO top: hold repair stopped: $message"
 }
+release_resized_overlaps $block $before $locked_here
 detailed_placement
 foreach name $locked_here {
   set inst [$block findInst $name]
@@ -180,65 +182,9 @@ foreach {name net} $touched {
 puts "ECO top: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-# Detailed routing
-# The router can stop on a pin that it finds without an access point
-# (DRT-1231), on a net that the repair did not touch: top-13's timing ECO
-# stopped so on lane_tw_thru_in[330]_reg/SI. Each time, every net of that
-# pin's cell and of the cells within 2 um of it (partitions aside) loses its wires, which are
-# drawn again, and the router runs once more, at most five times.
-set reach_dbu [expr {round(2.0 * $dbu)}]
-for {set attempt 1} {1} {incr attempt} {
-  # The error's message is its number alone, so the router's output is kept
-  # to find the pin
-  set router_log $build_dir/logs/eco_top_route_$attempt.log
-  utl::teeFileBegin $router_log
-  set failed [catch {detailed_route -output_drc $report_dir/eco_top_drc.rpt -droute_end_iter 16 -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} {
-    break
-  }
-  set channel [open $router_log]
-  set text [read $channel]
-  close $channel
-  if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name] || $attempt >= 5} {
-    error $message
-  }
-  # The database keeps a bus bit's brackets escaped, as the router prints them
-  set cell_name [join [lrange [split $pin_name /] 0 end-1] /]
-  set cell [$block findInst $cell_name]
-  if {$cell eq "NULL"} {
-    set cell [$block findInst [string map {\\ {}} $cell_name]]
-  }
-  if {$cell eq "NULL"} {
-    error "DRT-1231 on $pin_name, whose cell is not found"
-  }
-  set area [$cell getBBox]
-  set redrawn [dict create]
-  global_route -start_incremental
-  foreach inst [$block getInsts] {
-    # A partition is not a neighbour: on top-13p u_lane2 stood within 2 um
-    # of the pin, and its nets took the count from 157 to 2,262
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {[$box xMax] < [$area xMin] - $reach_dbu || [$box xMin] > [$area xMax] + $reach_dbu ||
-        [$box yMax] < [$area yMin] - $reach_dbu || [$box yMin] > [$area yMax] + $reach_dbu} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        dict set redrawn [$net getName] $net
-      }
-    }
-  }
-  foreach {name net} $redrawn {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  puts "ECO top: detailed routing stopped on DRT-1231 at $pin_name; [dict size $redrawn] nets around it drawn again"
-}
+# Detailed routing, with the local fallback on a pin without an access point
+# (flow/eco_common.tcl)
+detailed_route_retry $block $report_dir/eco_top_drc.rpt $build_dir/logs/eco_top_route
 
 # Taps in the south channel's keep-out under the capture
 # The floorplan takes them out with the keep-out, since the legalizer counts

@@ -54,10 +54,16 @@ if {$label eq "all"} {
   repair_clock_nets -max_wire_length 60
   estimate_parasitics -placement
 
-  # Port registers brought to their mean clock arrival (flow/port_clock.tcl)
+  # Port registers brought to their mean clock arrival (flow/port_clock.tcl).
+  # Sign-off also counts the registers on the AXI ports' paths that clk
+  # clocks: top-13p kept axi_in_reset_reg, which gates the AXI handshake
+  # outputs, 104 ps after the mean at the slow corner when only the link,
+  # result and reset ports were listed. The AXI clock output s_axi_aclk is
+  # left out, since its register divides the clock.
   source flow/port_clock.tcl
   port_clock::balance {fail_valid fail_last fail_data* cand_valid cand_last cand_data* fail_ready cand_ready
-    res_ready res_valid res_last res_data* rst_n s_axi_aresetn}
+    res_ready res_valid res_last res_data* rst_n s_axi_aresetn
+    s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}
 }
 write_timing_summary $report_dir/hold_${label}_before.rpt
 if {$label eq "setup"} {
