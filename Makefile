@@ -78,8 +78,9 @@ $(BUILD)/rse_top/stamps/top_eco.var: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The top's last repair on the routed database, with one corner loaded in
-# each session: the slow one lists slew misses, the fast one mends them and
-# repairs hold on the AXI clocks' paths (flow/eco_top.tcl)
+# each session: the slow one lists slew misses and the endpoints near their
+# setup limit, the fast one mends the slew and repairs hold on the other
+# endpoints (flow/eco_top.tcl)
 SWAP_INPUT_rse_lane := 8_eco_repair
 SWAP_INPUT_rse_capture := 8_eco_repair
 SWAP_INPUT_rse_top := 8_eco_top

@@ -9,6 +9,15 @@
 # does. The AXI paths keep 150 ps of setup slack or more at the slow corner
 # (flow/hold.tcl), which the hold buffers here do not use up.
 #
+# It also repairs what the timing ECO left of hold on clk's paths. Top-14's
+# timing ECO reached its cap of 1,383 hold buffers with endpoints still short
+# by up to 30.6 ps at the fast corner as it read it (both corners loaded).
+# Here those checks are read as sign-off reads them. This session cannot see
+# setup at the slow corner, where a hold buffer takes about twice its fast
+# delay, so every endpoint within 80 ps of its slow-corner setup limit, as
+# the slow session lists them, is left out of the repair. scan_clk's checks
+# stay with the timing ECO.
+#
 # It also mends slew on the extracted wires. Top-12 and top-12e kept two
 # output buffers' inputs over the 320 ps limit (scan_out[37]: 404 ps): the
 # driver stands in the channel west of lane 3 and the port on the east edge,
@@ -25,6 +34,7 @@ if {$level ne "rse_top" || $corners ni {slow fast}} {
   error "flow/eco_top.tcl runs at the top with the slow or the fast corner alone"
 }
 set slew_list $build_dir/eco_top_slew_pins.txt
+set tight_list $build_dir/eco_top_setup_tight.txt
 define_process_corner -ext_model_index 0 X
 if {$corners eq "slow"} {
   # Parasitics extracted from the input database, for both sessions
@@ -54,6 +64,17 @@ if {$corners eq "slow"} {
   }
   set slew_pins [lsort -unique $slew_pins]
   puts "ECO top: [llength $slew_pins] pins over their slew limit at the slow corner: $slew_pins"
+
+  # Endpoints within 80 ps of their setup limit, kept out of hold repair in
+  # the fast session
+  set tight_ends [find_timing_paths -path_delay max -slack_max 80 -group_path_count 1000000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  set tight_names [lsort -unique [lmap path_end $tight_ends {get_full_name [$path_end pin]}]]
+  puts "ECO top: [llength $tight_names] endpoints within 80 ps of their setup limit at the slow corner"
+  set channel [open $tight_list.new w]
+  puts $channel [join $tight_names \n]
+  close $channel
+  file rename -force $tight_list.new $tight_list
   if {$::env(OUTPUT) ne $slew_list} {
     error "the slow session writes $slew_list"
   }
@@ -67,11 +88,34 @@ set channel [open $slew_list]
 set slew_pins [split [string trim [read $channel]]]
 close $channel
 
-# Only the AXI clocks' hold checks are repaired here
-set other_clocks [get_clocks {clk scan_clk}]
-set_false_path -hold -from $other_clocks -to $other_clocks
+# Hold checks repaired here: every clock's but scan_clk's, and none at an
+# endpoint near its setup limit at the slow corner (see the head of this file)
+set channel [open $tight_list]
+set tight_names [split [string trim [read $channel]]]
+close $channel
 set hold_slack [sta::worst_slack_cmd min]
-puts [format "ECO top: worst hold %.1f ps on the AXI clocks' paths before" [expr {1e12 * $hold_slack}]]
+puts [format "ECO top: worst hold %.1f ps before" [expr {1e12 * $hold_slack}]]
+set scan_clock [get_clocks scan_clk]
+set_false_path -hold -from $scan_clock
+set_false_path -hold -to $scan_clock
+set tight_ports {}
+set tight_pins {}
+foreach name $tight_names {
+  if {[string first / $name] < 0} {
+    lappend tight_ports $name
+  } else {
+    lappend tight_pins $name
+  }
+}
+set tight_objects [concat [get_ports -quiet $tight_ports] [get_pins -quiet $tight_pins]]
+if {[llength $tight_objects] != [llength $tight_names]} {
+  error "[llength $tight_names] endpoints listed near their setup limit, [llength $tight_objects] found"
+}
+if {[llength $tight_objects] > 0} {
+  set_false_path -hold -to $tight_objects
+}
+set hold_slack [sta::worst_slack_cmd min]
+puts [format "ECO top: worst hold %.1f ps on the paths repaired here before" [expr {1e12 * $hold_slack}]]
 
 set before {}
 foreach inst [$block getInsts] {
@@ -146,7 +190,7 @@ foreach name $slew_pins {
     [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}] [$net getName] [expr {$length / 2.0 / $dbu}] [llength $moved]]
 }
 
-# Hold on the AXI clocks' paths. The buffers are capped at 1% of the cells.
+# Hold on those paths. The buffers are capped at 1% of the cells.
 if {[catch {repair_timing -hold -hold_margin 5 -repair_tns 100 -max_buffer_percent 1} message]} {
   puts "ECO top: hold repair stopped: $message"
 }
