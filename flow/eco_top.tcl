@@ -190,8 +190,12 @@ foreach name $slew_pins {
     [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}] [$net getName] [expr {$length / 2.0 / $dbu}] [llength $moved]]
 }
 
-# Hold on those paths. The buffers are capped at 1% of the cells.
-if {[catch {repair_timing -hold -hold_margin 5 -repair_tns 100 -max_buffer_percent 1} message]} {
+# Hold on those paths. The buffers are capped at 3% of the cells: at 1%,
+# top-14's repair stopped at its cap (461 buffers, RSZ-0060), and sign-off
+# found 149 endpoints short at FF by up to 4.1 ps, the worst of them (at
+# u_lane3) not near its setup limit. This session's figures after the reroute equalled sign-off's
+# (-4.1 ps, TNS -264.8 ps against -264.3 ps).
+if {[catch {repair_timing -hold -hold_margin 5 -repair_tns 100 -max_buffer_percent 3} message]} {
   puts "ECO top: hold repair stopped: $message"
 }
 release_resized_overlaps $block $before $locked_here
@@ -229,6 +233,70 @@ global_route -end_incremental
 # Detailed routing, with the local fallback on a pin without an access point
 # (flow/eco_common.tcl)
 detailed_route_retry $block $report_dir/eco_top_drc.rpt $build_dir/logs/eco_top_route
+
+# Markers left by the router
+# Top-14's router kept one M4 spacing marker between slewbuf_6_net and the
+# edge of u_lane1 through its last seven iterations. The nets in each marker
+# and the signal nets of the cells within 2 um of it (partitions aside) lose
+# their wires and are drawn again, at most twice.
+for {set round 1} {$round <= 2} {incr round} {
+  set channel [open $report_dir/eco_top_drc.rpt]
+  set text [read $channel]
+  close $channel
+  set marker_nets [dict create]
+  set marker_boxes {}
+  set markers 0
+  foreach {all sources x0 y0 x1 y1} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+    incr markers
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.*)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+          error "marker net $name not found"
+        }
+        if {![$net isSpecial]} {
+          dict set marker_nets $name $net
+        }
+      }
+    }
+    lappend marker_boxes [list [expr {round($x0 * $dbu) - 2 * $dbu}] [expr {round($y0 * $dbu) - 2 * $dbu}] \
+      [expr {round($x1 * $dbu) + 2 * $dbu}] [expr {round($y1 * $dbu) + 2 * $dbu}]]
+  }
+  if {[regexp -all {violation type} $text] != $markers} {
+    error "unparsed markers in $report_dir/eco_top_drc.rpt"
+  }
+  if {$markers == 0} {
+    break
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $marker_boxes {
+      lassign $area ax0 ay0 ax1 ay1
+      if {[$box xMax] > $ax0 && [$box xMin] < $ax1 && [$box yMax] > $ay0 && [$box yMin] < $ay1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          # The clock tree's wires stay, so that its latency does not move
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+            dict set marker_nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  global_route -start_incremental
+  foreach {name net} $marker_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "ECO top: $markers router markers left; [dict size $marker_nets] nets around them drawn again (round $round)"
+  detailed_route_retry $block $report_dir/eco_top_drc.rpt $build_dir/logs/eco_top_markers_$round
+}
 
 # Taps in the south channel's keep-out under the capture
 # The floorplan takes them out with the keep-out, since the legalizer counts
