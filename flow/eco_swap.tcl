@@ -23,10 +23,17 @@
 #   session's timer and 51.9 ps at sign-off, against a limit of 50 ps, so
 #   40 ps here stands for about 47 there.
 #
-# A swap that leaves a hold miss at either corner that was not there before is
-# taken back. With nothing to change, the database passes through. The top's
-# port registers are levelled by its tree and its clock-pin delays, so at the
-# top the port-skew part does not run.
+#   At the top the port registers are the flip-flops clocked by clk on the
+#   ports' paths, found through combinational cells from the ports
+#   (flow/port_clock.tcl), as sign-off counts them; the tree and
+#   flow/port_clock.tcl level them on the placement estimate. Top-14's
+#   sign-off found 18 of 573 ahead of the mean by up to 61 ps at SS
+#   (u_readout.read_pointer[0]_reg), below a leaf that port_clock.tcl had
+#   fed from an earlier net, 25 ps ahead on the estimate.
+#
+# A swap that leaves a hold miss at either corner that was not there before,
+# or a setup miss at the slow corner, is taken back. With nothing to change,
+# the database passes through.
 
 source flow/setup.tcl
 
@@ -373,7 +380,13 @@ proc clock_pin_of {name} {
   }
   return ""
 }
+# At the top the test clock reaches the same clock pins, and a pin's arrival
+# is the latest of every clock's, so test_mode is held at 0 while they are
+# read, as in functional mode (top-14's registers read 2.7 ns without it)
 proc port_arrivals {registers} {
+  if {$::level eq "rse_top"} {
+    set_case_analysis 0 [get_ports test_mode]
+  }
   set arrivals {}
   foreach name $registers {
     set arrival [get_property [clock_pin_of $name] arrival_max_rise]
@@ -382,13 +395,50 @@ proc port_arrivals {registers} {
     }
     dict set arrivals $name $arrival
   }
+  if {$::level eq "rse_top"} {
+    unset_case_analysis [get_ports test_mode]
+  }
   return $arrivals
 }
 proc mean_of {arrivals} {
   return [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 }
 set ahead_limit 40.0
-if {$level ne "rse_top"} {
+set setup_before [worst_slack slow max]
+# At the top this session reads a register 16 ps less ahead than sign-off
+# does (top-14: u_readout.read_pointer[0]_reg 45 ps ahead of the mean here,
+# 61 ps there), so the limit is 30 ps
+if {$level eq "rse_top"} {
+  set ahead_limit 30.0
+}
+# The latest register's lateness against the mean
+proc worst_late {arrivals} {
+  set mean [mean_of $arrivals]
+  return [expr {max(0.0, [tcl::mathfunc::max {*}[dict values $arrivals]] - $mean)}]
+}
+if {$level eq "rse_top"} {
+  source flow/port_clock.tcl
+  set bterms {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND} || [string match scan_* $name] ||
+        $name in {clk scan_clk test_mode s_axi_aclk}} {
+      continue
+    }
+    lappend bterms $bterm
+  }
+  set registers {}
+  foreach name [port_clock::registers $bterms] {
+    set ref [get_property [get_cells $name] ref_name]
+    set pin [clock_pin_of $name]
+    if {![string match SDF* $ref] && ![string match DFF* $ref] || $pin eq ""} {
+      continue
+    }
+    if {"clk" in [lmap clock [get_property $pin clocks] {get_full_name $clock}]} {
+      lappend registers $name
+    }
+  }
+} else {
   set data_inputs {}
   foreach port [get_ports -filter "direction==input"] {
     set name [get_full_name $port]
@@ -414,56 +464,59 @@ if {$level ne "rse_top"} {
       lappend registers $name
     }
   }
-  if {[llength $registers] == 0} {
-    error "no port registers found"
+}
+if {[llength $registers] == 0} {
+  error "no port registers found"
+}
+set arrivals [port_arrivals $registers]
+set mean [mean_of $arrivals]
+puts [format "SWAP: %d port registers, mean clock arrival %.1f ps" [llength $registers] $mean]
+# Arrivals as they stand after the swaps made so far, so that a register
+# below a buffer already swapped for another is not swapped for again
+set current $arrivals
+foreach name [dict keys $arrivals] {
+  set arrival [dict get $current $name]
+  set mean [mean_of $current]
+  if {$arrival >= $mean - $ahead_limit} {
+    continue
   }
-  set arrivals [port_arrivals $registers]
-  set mean [mean_of $arrivals]
-  puts [format "SWAP: %d port registers, mean clock arrival %.1f ps" [llength $registers] $mean]
-  foreach {name arrival} $arrivals {
-    if {$arrival >= $mean - $ahead_limit} {
-      continue
+  puts [format "SWAP: %s clock %.1f ps ahead of the mean" $name [expr {$mean - $arrival}]]
+  set pin [clock_pin_of $name]
+  for {set level_up 0} {$level_up < 3} {incr level_up} {
+    set driver [driver_of_net [get_nets -of_objects $pin]]
+    if {$driver eq ""} {
+      break
     }
-    puts [format "SWAP: %s clock %.1f ps ahead of the mean" $name [expr {$mean - $arrival}]]
-    set pin [clock_pin_of $name]
-    for {set level_up 0} {$level_up < 3} {incr level_up} {
-      set driver [driver_of_net [get_nets -of_objects $pin]]
-      if {$driver eq ""} {
+    set cell [get_cells -of_objects $driver]
+    set master_name [get_property $cell ref_name]
+    if {![regexp {^(BUF|INV)} $master_name]} {
+      break
+    }
+    set slow [flavor_of $master_name R]
+    if {$slow ne "" && $slow ne $master_name} {
+      swap $cell $slow
+      # No register may come later after the swap than the limit, or than
+      # the latest one before it where that was later already
+      set now [port_arrivals $registers]
+      set now_mean [mean_of $now]
+      set spread_ok [expr {[worst_late $now] <= max($ahead_limit, [worst_late $current]) + 1e-3}]
+      set setup_now [worst_slack slow max]
+      if {![hold_kept] || !$spread_ok || ($setup_now < 0 && $setup_now < $setup_before)} {
+        swap $cell $master_name
+        puts "SWAP: [get_full_name $cell] $master_name -> $slow taken back (hold, setup or a late port register)"
         break
       }
-      set cell [get_cells -of_objects $driver]
-      set master_name [get_property $cell ref_name]
-      if {![regexp {^(BUF|INV)} $master_name]} {
+      puts "SWAP: [get_full_name $cell] $master_name -> $slow"
+      lappend changes [get_full_name $cell] $master_name $slow
+      incr swaps
+      if {[dict get $now $name] >= $now_mean - $ahead_limit} {
         break
       }
-      set slow [flavor_of $master_name R]
-      if {$slow ne "" && $slow ne $master_name} {
-        swap $cell $slow
-        set now [port_arrivals $registers]
-        set now_mean [mean_of $now]
-        set spread_ok 1
-        foreach {other value} $now {
-          if {$value > $now_mean + $ahead_limit} {
-            set spread_ok 0
-          }
-        }
-        if {![hold_kept] || !$spread_ok} {
-          swap $cell $master_name
-          puts "SWAP: [get_full_name $cell] $master_name -> $slow taken back (hold or a late port register)"
-          break
-        }
-        puts "SWAP: [get_full_name $cell] $master_name -> $slow"
-        lappend changes [get_full_name $cell] $master_name $slow
-        incr swaps
-        if {[dict get $now $name] >= $now_mean - $ahead_limit} {
-          break
-        }
-      }
-      set pin [get_pins [get_full_name $cell]/A]
     }
-    set now [port_arrivals $registers]
-    puts [format "SWAP: %s now %.1f ps ahead" $name [expr {[mean_of $now] - [dict get $now $name]}]]
+    set pin [get_pins [get_full_name $cell]/A]
   }
+  set current [port_arrivals $registers]
+  puts [format "SWAP: %s now %.1f ps ahead" $name [expr {[mean_of $current] - [dict get $current $name]}]]
 }
 
 # The database keeps its placement and wires; only masters change
