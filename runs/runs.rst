@@ -62,8 +62,12 @@ top-13   rse_top      route       -56.3     -757.3    -22.4      0            0 
 top-13   rse_top      ECO         n/r       n/r       n/r        0            619      1,369 hold buffers; DRT-1231, full reroute, 3 overlaps: stopped
 top-13p  rse_top      last ECO    n/r       n/r       +6.1 AXI   n/r          250      7 slew + 50 hold buffers, 107 taps; DRT-1231 fallback
 top-13p  rse_top      sign-off    +1.8      0         -19.1      n/r          1        39,555 (5,218), TOP_ECO=0
+top-14   rse_top      route       -37.4     -200.6    -21.4      0            0        10 iterations, 1 h 24 min, 22.0 GB
+top-14   rse_top      ECO         n/r       n/r       n/r        n/r          1,593    1,383 hold buffers; stopped after 6 iterations
+top-14   rse_top      last ECO    n/r       n/r       -4.1       n/r          1        8 slew + 461 hold buffers (cap), TOP_ECO=0
+top-14   rse_top      sign-off    +7.5      0         -4.1       n/r          1        39,954 (5,248), TOP_ECO=0
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full
 pass, Second pass, Third pass, Fourth pass, Fifth pass, Sixth pass,
-Seventh pass and Eighth pass.
+Seventh pass, Eighth pass and Ninth pass.

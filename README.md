@@ -12,30 +12,21 @@ all 32 macros and scan.
 
 ![Routed capture partition](runs/pictures/rse_capture_final.png)
 
-![Routed top, top-12](runs/pictures/rse_top_final.png)
+![Routed top, top-14](runs/pictures/rse_top_14_final.png)
 
 **Status: not signed off.** The lane gives SIGNOFF PASS in its l5 run (setup +23.1 ps, hold
 +5.9 ps, IR drop 0.77%, no DRC marker, LVS clean). The capture gives SIGNOFF PASS in its c7 run
 (setup +114.1 ps, hold +5.9 ps, port skew 0.0436 ns, worst slew 317.7 ps, IR drop 0.91%, no DRC
-marker, LVS clean), after a second ECO round of threshold-voltage swaps. The top, on the l5 and
-c7 views, gives SIGNOFF OPEN in its top-12 run, which `make` built with the ECO passing through
-(`build/signoff/rse_top_12b`): hold -32.0 ps at FF (408 endpoints), -16.4 ps at TT, -26.8 ps in
-shift; port skew 0.105 ns at one link register group; slew on 2 pins up to 404 ps; setup
-+6.3 ps, SS hold, TT clock slew, routing, LVS, DRC, IR drop (1.47%) and the levels check pass.
-Its timing ECO (`TOP_ECO=1`, now the default), run stage by stage in a side folder with the
-committed scripts (top-12e, `build/signoff/rse_top_12e`, not a `make` run), leaves hold at
--31.3 ps on 27 endpoints at FF only, setup +5.6 ps, with the same port skew and slew misses
-(`runs/seventh_pass.rst`). The eighth pass (`runs/eighth_pass.rst`) added, at the top only, a
-rebalancing of the port registers' clock after the tree, a last ECO stage with one corner loaded
-in each session (slew on the extracted wires, AXI-clock hold, taps under the capture's keep-out),
-and a tap check. Its `make` run top-13 stopped in the timing ECO (a router fallback ended at 619
-markers and three overlapping cells). Top-13p, the same route built by `make` with that ECO
-passing through (`TOP_ECO=0`), gives SIGNOFF FAIL (`build/signoff/rse_top_13p`): one M6 spacing
-marker, and a pending row for slew, which now passes (309.8 ps at worst); open are hold
-(-19.1 ps at FF on 215 endpoints, -7.4 ps at TT) and port skew (0.104 ns at SS at
-`axi_in_reset_reg`, a register on the AXI ports' paths that the rebalancing did not cover; one
-register over at TT and FF). Setup +1.8 ps, DRC, LVS and IR drop (1.47%) pass, and the taps are
-complete. `signoff/pending` lists every open item with its figure.
+marker, LVS clean), after a second ECO round of threshold-voltage swaps. Both partitions were built
+again from a clean checkout and gave the same databases byte for byte (`runs/ninth_pass.rst`).
+The top, on the l5 and c7 views, gives SIGNOFF OPEN in its top-14 run, built by `make` with the
+timing ECO passing through (`TOP_ECO=0`) after that ECO's own detailed routing did not converge
+(`build/signoff/rse_top_14`): hold -4.1 ps at FF on 149 endpoints in every mode, where the last
+ECO stopped at its buffer cap; port skew 0.060 ns at SS (18 of 573 port registers early; TT and
+FF pass); one M4 spacing marker at the edge of a lane. Setup +7.5 ps, TT and SS hold, slew, clock
+slew, DRC, LVS, IR drop (1.47%), taps and every other check pass, and the scan shift simulation
+passes through all 48 chains. The records of the earlier top runs are in `runs/`
+(`runs/runs.rst` lists every run). `signoff/pending` lists every open item with its figure.
 
 **RTL freeze** is declared at commit 747ebec. After it an RTL change needs a reason from a report,
 a review or a failing test, written in its commit and in `runs/`.
@@ -47,18 +38,18 @@ the kit's typical-only estimates, so every SRAM timing figure is an estimate.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup and hold in every mode, slow and fast corners, extracted | >= 0 | lane: setup +23.1 ps, hold +5.9 ps; capture: setup +114.1 ps, hold +5.9 ps (all modes); top: setup +6.3 ps (SS), hold +2.5 ps (SS), -16.4 ps (TT), -32.0 ps (FF), -26.8 ps in shift (FF); with the timing ECO setup +5.6 ps, hold met except -31.3 ps at FF on 27 endpoints; top-13p (last ECO, no timing ECO): setup +1.8 ps, hold +12.6 ps (SS), -7.4 ps (TT), -19.1 ps (FF, 215 endpoints) in every mode | sign-off runs l5, c7, top-12 (no timing ECO), top-12e (ECO, side folder), top-13p | lane, capture met; top hold missed |
+| Setup and hold in every mode, slow and fast corners, extracted | >= 0 | lane: setup +23.1 ps, hold +5.9 ps; capture: setup +114.1 ps, hold +5.9 ps (all modes); top-14 (last ECO, timing ECO passed through): setup +7.5 ps, hold +16.8 ps (SS), +3.5 ps (TT), -4.1 ps (FF, 149 endpoints) in every mode; earlier: top-13p -19.1 ps at FF (215 endpoints), top-12e (timing ECO, side folder) -31.3 ps at FF (27 endpoints) | sign-off runs l5, c7, top-14, top-13p, top-12e | lane, capture met; top hold missed at FF |
 | Sustained throughput | <= 320 cycles per die | 281 cycles per die average, worst gap 318 | bench `+test=workload` | met |
 | MBIST march, all 32 macros | < 6,000 cycles | 2,626 cycles | bench `+test=mbist` | met |
 | SRAM path margin (requirement 8) | 25 ps beyond uncertainty | 130.5 ps flat (capture), lane 191.8 ps | `scripts/flat_timing.py` on the l5, c7 and top-12 sign-off runs | met |
 | Cells as placed (before the clock tree) | about 120,000 | lane 18,119 (x4), capture 23,685, top 20,604: 116,765 in all; final: lane 22,753, capture 30,526, top 39,485 | full-4, top-5 (as placed); l5, c7, top-12 (final) | met as placed |
 | Utilization | 52% capture, 54% lane | lane 57.1% final; capture 55.0% final | l5, c7 | capture met; lane over by 0.1 point beyond the 3-point band |
 | Strip aspect ratio | 5:1 | 707.3 x 143.6 um (4.92:1); lane 98.7 x 120.2 um, capture 241.5 x 120.2 um | full pass | met |
-| Scan chains | <= 48, each < 700 flops | 48: top 11 of 564 to 565 (top-11; 560 on top-7), capture 8 x 636 and 1 x 637, lane 7 x 487 (486 to 487 in the shift run); the shift simulation passed through all 48 chains of the full-4 and top-7 final netlists, through the 7 and 9 chains of the l5 and c5 netlists and all 48 of top-11 (sixth pass), and through the chains of c7 and all 48 of top-12 (seventh pass) | chain check, `scripts/scan_shift.py` | met |
-| SLVT share | <= 35% of cells | lane 10.3%, capture 6.4%, top 3.1% final | `scripts/check_targets.py` on l5, c7, top-12 | met |
-| Well taps in every row | a tap at least every 49.9 um (the floorplan's pitch) | lane, capture, top-13p: 49.8 um at most (top-12: 24 rows under the capture's keep-out, up to 299.3 um) | `scripts/check_targets.py` on l5, c7, top-13p, top-12 | met |
-| Static IR drop | 1% per partition, 2% top | lane 0.77% (VSS) at a result SRAM; capture 0.91%; top 1.47% (VSS) | sign-off runs l5, c7, top-12 | met |
-| DRC, LVS | no class beyond a stock block's | lane, capture, top (l5, c7, top-12): no marker beyond a stock block's, no router marker, LVS clean | sign-off runs l5, c7, top-12 | met |
+| Scan chains | <= 48, each < 700 flops | 48: top 11 of 564 to 565 (top-11; 560 on top-7), capture 8 x 636 and 1 x 637, lane 7 x 487 (486 to 487 in the shift run); the shift simulation passed through all 48 chains of the full-4 and top-7 final netlists, through the 7 and 9 chains of the l5 and c5 netlists and all 48 of top-11 (sixth pass), through the chains of c7 and all 48 of top-12 (seventh pass), and all 48 of top-14 (ninth pass) | chain check, `scripts/scan_shift.py` | met |
+| SLVT share | <= 35% of cells | lane 10.3%, capture 6.4%, top 3.1% final | `scripts/check_targets.py` on l5, c7, top-14 | met |
+| Well taps in every row | a tap at least every 49.9 um (the floorplan's pitch) | lane, capture, top-14: 49.8 um at most (top-12: 24 rows under the capture's keep-out, up to 299.3 um) | `scripts/check_targets.py` on l5, c7, top-14, top-12 | met |
+| Static IR drop | 1% per partition, 2% top | lane 0.77% (VSS) at a result SRAM; capture 0.91%; top 1.47% (VSS) | sign-off runs l5, c7, top-14 | met |
+| DRC, LVS | no class beyond a stock block's | lane, capture (l5, c7): no marker beyond a stock block's, no router marker, LVS clean; top-14: DRC and LVS clean, one router marker (M4 spacing at the edge of a lane; top-12: none) | sign-off runs l5, c7, top-14, top-12 | lane, capture met; top one router marker |
 | Flat timing across both levels | >= 0 in every mode | with the top's ECO (top-12e): slow corner met (setup +5.6 ps, +25.5 ps between the levels; hold +16.4 ps); fast hold -46.0 ps (-8.4 ps between the levels), shift fast -46.4 ps; without it (top-12): func slow hold -15.4 ps, fast -45.8 ps; SRAM margin 130.5 ps | `scripts/flat_timing.py` on the l5, c7 and top-12e / top-12 sign-off runs | missed (fast hold) |
 | Testbench on RTL | 12 runs pass, coverage 90% | 12 of 12; lines 99.4%, branches 99.4%; mutants 100% of 30, 85% of 20 in control logic | sign-off `--only lock,design,bench,coverage,mutants` | met |
 | Testbench on netlists | every run from three random starts and ones | the lane's, capture's and top's synthesized and final netlists pass (gatesim) | sign-off runs l5, c7, top-12 | met |
