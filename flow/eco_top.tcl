@@ -190,12 +190,15 @@ foreach name $slew_pins {
     [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}] [$net getName] [expr {$length / 2.0 / $dbu}] [llength $moved]]
 }
 
-# Hold on those paths. The buffers are capped at 3% of the cells: at 1%,
-# top-14's repair stopped at its cap (461 buffers, RSZ-0060), and sign-off
-# found 149 endpoints short at FF by up to 4.1 ps, the worst of them (at
-# u_lane3) not near its setup limit. This session's figures after the reroute equalled sign-off's
-# (-4.1 ps, TNS -264.8 ps against -264.3 ps).
-if {[catch {repair_timing -hold -hold_margin 5 -repair_tns 100 -max_buffer_percent 3} message]} {
+# Hold on those paths. The buffers are capped at 1% of the cells. At that
+# cap top-14's repair stopped (461 buffers, RSZ-0060), its detailed routing
+# ended at one marker, and sign-off found 149 endpoints short at FF by up to
+# 4.1 ps; this session's figures after the reroute equalled sign-off's
+# (-4.1 ps, TNS -264.8 ps against -264.3 ps). At 3% (top-15, on the same
+# routed database) the repair met hold with 954 buffers, but detailed
+# routing of the 1,895 nets it touched stood at 1,107, 1,067 and 1,045
+# markers after its fourth to sixth iterations and was stopped.
+if {[catch {repair_timing -hold -hold_margin 5 -repair_tns 100 -max_buffer_percent 1} message]} {
   puts "ECO top: hold repair stopped: $message"
 }
 release_resized_overlaps $block $before $locked_here
