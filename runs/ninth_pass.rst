@@ -164,18 +164,62 @@ Own checks on top-14
 - ``scripts/check_targets.py``: 0 misses (above).
 - The scan shift simulation of the top-14 netlist passed through all 48
   chains (703 shift cycles, SCAN PASS).
-- Not run: the flat timing and the four-state simulation.
+- Flat timing (``scripts/flat_timing.py`` on l5, c7 and top-14, ``--jobs 3``):
+  5 of 8 sessions pass. Every slow-corner session passes (func setup
+  +9.1 ps, +25.1 ps on paths between the levels; hold +3.4 ps). At the fast
+  corner hold is -43.9 ps in func and mbist (TNS -5,696.7 ps; between the
+  levels -16.3 ps, ``u_capture/bcw_word[54]_reg`` to ``lane_bc_word[590]_reg``)
+  and -44.2 ps in shift. The lane and the capture alone pass; the SRAM margin
+  is 130.5 ps. Flat hold is worse than the top's own sign-off (-4.1 ps),
+  which reads the partitions through their timing views.
+- Not run: the four-state simulation.
 
 CI
 --
 
-``.ci/run`` passed in a clean clone with an empty HOME on 18dfcbd (746 s).
-The later commits change ``flow/eco_top.tcl`` and ``flow/eco_swap.tcl``, whose
-top stages CI does not run, and records.
+``.ci/run`` passed in a clean clone with an empty HOME on 18dfcbd (746 s) and
+on 14a09a2 (751 s), which holds the swap round's change. The later commit
+changes only the cap in ``flow/eco_top.tcl``, a top stage that CI does not
+run.
 
-Top-15
-------
+Top-15: the last ECO at 3%
+--------------------------
 
-``make TOP_ECO=0 handoff-rse_top`` runs the last ECO again with the changes
-above, on the same routed database, then the swap round, the final stage and
-the GDS.
+``make TOP_ECO=0 handoff-rse_top`` ran the last ECO again with the changes
+above, on top-14's routed database. The slow session gave the same lists (12
+slew pins, 413 endpoints near their setup limit). The fast session found hold
+at -39.4 ps as before and met it: 954 hold buffers, no cap reached, its own
+worst +5.0 ps at the end; 8 slew buffers; 1,895 nets rerouted. Detailed
+routing came down from 8,020 to 2,100, 1,665, 1,107, 1,067 and 1,045 markers
+in its first six iterations (43 min), spread over M2 to M7 (shorts on M3,
+end-of-line keep-outs on M4 and M5), and in the sixth the router used 1.5 of
+its 8 threads, so the markers sat in a few regions. It was stopped there as
+not converging, before the marker redraw and the swap round. Where the
+buffers and the markers stood was not looked into; a second, smaller hold
+round on top of a routed last ECO was not tried.
+
+The cap went back to 1% (commit 41c75b7), with which top-14's last ECO routed
+to one marker. With the marker redraw and the swap round's port-skew part,
+the next ``make`` (top-16) runs the last ECO as on top-14 and then those two.
+Top-16 was started as this record was written; its results are not in it.
+
+State of the build folder
+-------------------------
+
+``build/`` holds l5 and c7 as before, and the top from its tree stage through
+top-15's stopped last ECO; top-16 runs from the last ECO. The sign-off folder
+of top-14 is ``build/signoff/rse_top_14``.
+
+Next steps
+----------
+
+- The top's hold at FF: 149 endpoints by up to 4.1 ps after a 1% last ECO.
+  Find where the hold buffers of a larger repair crowd the router (the lane
+  pins' edges, by the worst endpoints), and either spread them or repair in
+  two rounds, each routed before the next.
+- Port skew at SS: check top-16's swap round against sign-off.
+- The timing ECO's own detailed routing (``TOP_ECO=1``) did not converge on
+  top-14; the top is built with ``TOP_ECO=0`` until it does.
+- Not run this pass: ``make signoff`` from a clean checkout for the top, the
+  four-state simulation, and the DRT-1231 cause on
+  ``lane_tw_thru_in[330]_reg/SI``.

@@ -50,7 +50,7 @@ the kit's typical-only estimates, so every SRAM timing figure is an estimate.
 | Well taps in every row | a tap at least every 49.9 um (the floorplan's pitch) | lane, capture, top-14: 49.8 um at most (top-12: 24 rows under the capture's keep-out, up to 299.3 um) | `scripts/check_targets.py` on l5, c7, top-14, top-12 | met |
 | Static IR drop | 1% per partition, 2% top | lane 0.77% (VSS) at a result SRAM; capture 0.91%; top 1.47% (VSS) | sign-off runs l5, c7, top-14 | met |
 | DRC, LVS | no class beyond a stock block's | lane, capture (l5, c7): no marker beyond a stock block's, no router marker, LVS clean; top-14: DRC and LVS clean, one router marker (M4 spacing at the edge of a lane; top-12: none) | sign-off runs l5, c7, top-14, top-12 | lane, capture met; top one router marker |
-| Flat timing across both levels | >= 0 in every mode | with the top's ECO (top-12e): slow corner met (setup +5.6 ps, +25.5 ps between the levels; hold +16.4 ps); fast hold -46.0 ps (-8.4 ps between the levels), shift fast -46.4 ps; without it (top-12): func slow hold -15.4 ps, fast -45.8 ps; SRAM margin 130.5 ps | `scripts/flat_timing.py` on the l5, c7 and top-12e / top-12 sign-off runs | missed (fast hold) |
+| Flat timing across both levels | >= 0 in every mode | top-14 (last ECO): slow corner met (setup +9.1 ps, +25.1 ps between the levels; hold +3.4 ps); fast hold -43.9 ps (-16.3 ps between the levels), shift fast -44.2 ps; SRAM margin 130.5 ps | `scripts/flat_timing.py` on the l5, c7 and top-14 sign-off runs | missed (fast hold) |
 | Testbench on RTL | 12 runs pass, coverage 90% | 12 of 12; lines 99.4%, branches 99.4%; mutants 100% of 30, 85% of 20 in control logic | sign-off `--only lock,design,bench,coverage,mutants` | met |
 | Testbench on netlists | every run from three random starts and ones | the lane's, capture's and top's synthesized and final netlists pass (gatesim) | sign-off runs l5, c7, top-12 | met |
 
