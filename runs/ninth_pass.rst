@@ -201,14 +201,21 @@ round on top of a routed last ECO was not tried.
 The cap went back to 1% (commit 41c75b7), with which top-14's last ECO routed
 to one marker. With the marker redraw and the swap round's port-skew part,
 the next ``make`` (top-16) runs the last ECO as on top-14 and then those two.
-Top-16 was started as this record was written; its results are not in it.
+Top-16 (``make TOP_ECO=0 handoff-rse_top``, started at the cap of 1%)
+replayed top-14's last ECO exactly: the same lists, 920 nets rerouted, and
+the same marker counts (1,026, 345, 315, 3, then 1 to the end). The marker
+redraw then took the wires off 52 nets around the one marker, and the router
+started again at 271 markers after its first iteration; it was still
+routing when this record was written, so neither its end, nor the swap
+round's port-skew part on it, nor its sign-off are in this record.
 
 State of the build folder
 -------------------------
 
-``build/`` holds l5 and c7 as before, and the top from its tree stage through
-top-15's stopped last ECO; top-16 runs from the last ECO. The sign-off folder
-of top-14 is ``build/signoff/rse_top_14``.
+``build/`` holds l5 and c7 as before, and the top through its route stage,
+with top-16's last ECO running on it (the stages after it still hold
+top-14's databases until top-16 reaches them). The sign-off folder of top-14
+is ``build/signoff/rse_top_14``, its flat timing ``build/flat_timing_top14``.
 
 Next steps
 ----------
