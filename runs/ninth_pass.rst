@@ -204,10 +204,14 @@ the next ``make`` (top-16) runs the last ECO as on top-14 and then those two.
 Top-16 (``make TOP_ECO=0 handoff-rse_top``, started at the cap of 1%)
 replayed top-14's last ECO exactly: the same lists, 920 nets rerouted, and
 the same marker counts (1,026, 345, 315, 3, then 1 to the end). The marker
-redraw then took the wires off 52 nets around the one marker, and the router
-started again at 271 markers after its first iteration; it was still
-routing when this record was written, so neither its end, nor the swap
-round's port-skew part on it, nor its sign-off are in this record.
+redraw then took the wires off 52 nets around the one marker; the router
+went from 271 markers after its first iteration to 58, 20, 19, 19, 2, 2 and
+then 1 to the end of its 14 iterations, so the first round ended where it
+began, and the second round had started when this record was written.
+Neither its end, nor the swap round's port-skew part on it, nor its
+sign-off are in this record. A redraw of the nets around the marker does not
+clear it; the slew buffer's place and its path along the lane's edge are
+the next thing to look at.
 
 State of the build folder
 -------------------------
