@@ -20,8 +20,11 @@ PYTHON ?= python3
 CHECK_SETUP ?= stop
 # TOP_ECO=1 runs the top's timing repair in the ECO stage (flow/eco.tcl),
 # TOP_ECO=markers only redraws the route stage's markers, and TOP_ECO=0
-# passes the top's routed database through to the swap round.
-TOP_ECO ?= 1
+# passes the top's routed database through to the swap round. The default
+# is 0: top-14's timing repair left 1,593 router markers after six detailed
+# routing iterations and was stopped, and top-14 and top-16 were built with
+# TOP_ECO=0, the last ECO (flow/eco_top.tcl) repairing hold on their routes.
+TOP_ECO ?= 0
 SIGNOFF ?= signoff
 export FLOW_HOME ?= /opt/orfs/flow
 export QT_QPA_PLATFORM := offscreen
