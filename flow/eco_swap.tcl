@@ -29,7 +29,9 @@
 #   flow/port_clock.tcl level them on the placement estimate. Top-14's
 #   sign-off found 18 of 573 ahead of the mean by up to 61 ps at SS
 #   (u_readout.read_pointer[0]_reg), below a leaf that port_clock.tcl had
-#   fed from an earlier net, 25 ps ahead on the estimate.
+#   fed from an earlier net, 25 ps ahead on the estimate. At the top the
+#   arrivals are read as sign-off's SDC helper reads them (see
+#   port_arrivals below), with the same 40 ps limit.
 #
 # A swap that leaves a hold miss at either corner that was not there before,
 # or a setup miss at the slow corner, is taken back. With nothing to change,
@@ -220,10 +222,27 @@ proc endpoint_slack {endpoint corner} {
 proc failing_paths {corner} {
   return [find_timing_paths -path_delay max -scenes $corner -group_path_count 400 -endpoint_path_count 1 -slack_max $::setup_target -sort_by_slack]
 }
+# The clock pin of a register or memory; "" where it has none
+proc clock_pin_of {name} {
+  foreach pin_name {CLK clk} {
+    set pin [get_pins -quiet $name/$pin_name]
+    if {$pin ne ""} {
+      return $pin
+    }
+  }
+  return ""
+}
+
 # Path objects do not outlive a change of the netlist, so every failing
 # path's stages (cell and stage delay along the data path) are read before
-# the first swap
-proc path_stages {paths} {
+# the first swap. A path's points begin at the launching register's output,
+# so that register's stage is its clock-to-output delay, from the arrival at
+# its clock pin (earliest or latest over the loaded corners, as min_max
+# says; it only orders the stages). Until top-16 the register was left out,
+# and top-14's swap round changed 2 cells for hold where sign-off found 149
+# endpoints short at FF by up to 4.1 ps, each behind an LVT flip-flop and
+# RVT hold buffers (SDFHx1 in RVT gave lane_tw_word[472]_reg's path 7.7 ps).
+proc path_stages {paths {min_max max}} {
   set work {}
   foreach path $paths {
     set endpoint [get_full_name [get_property $path endpoint]]
@@ -232,8 +251,19 @@ proc path_stages {paths} {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
       set arrival [get_property $point arrival]
-      if {[get_property $pin direction] eq "output" && $previous ne "" && ![catch {get_cells -of_objects $pin} owner] && $owner ne ""} {
-        lappend stages [list [get_full_name $owner] [expr {$arrival - $previous}]]
+      if {[get_property $pin direction] eq "output" && ![catch {get_cells -of_objects $pin} owner] && $owner ne ""} {
+        if {$previous ne ""} {
+          lappend stages [list [get_full_name $owner] [expr {$arrival - $previous}]]
+        } else {
+          set clock_pin [clock_pin_of [get_full_name $owner]]
+          if {$clock_pin ne ""} {
+            set clock_arrival [get_property $clock_pin arrival_${min_max}_rise]
+            if {![string is double -strict $clock_arrival]} {
+              set clock_arrival 0.0
+            }
+            lappend stages [list [get_full_name $owner] [expr {$arrival - $clock_arrival}]]
+          }
+        }
       }
       set previous $arrival
     }
@@ -272,7 +302,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
       dict set tried $name 1
       set cell [get_cells $name]
       set master_name [get_property $cell ref_name]
-      if {[string match ICG* $master_name] || [clock_driver [$::block findInst $name]]} {
+      if {[string match ICG* $master_name] || [clock_driver [sta::sta_to_db_inst $cell]]} {
         continue
       }
       set fast [flavor_of $master_name SL]
@@ -327,7 +357,7 @@ foreach corner [lreverse $corners] {
       break
     }
     puts [format "SWAP: hold pass %d at the %s corner, %d endpoints short, worst %.1f ps" $pass $corner [llength $paths] [get_property [lindex $paths 0] slack]]
-    set work [path_stages $paths]
+    set work [path_stages $paths min]
     unset paths
     set changed 0
     foreach {endpoint stages} $work {
@@ -342,7 +372,7 @@ foreach corner [lreverse $corners] {
         dict set tried $name 1
         set cell [get_cells $name]
         set master_name [get_property $cell ref_name]
-        if {[string match ICG* $master_name] || [clock_driver [$::block findInst $name]]} {
+        if {[string match ICG* $master_name] || [clock_driver [sta::sta_to_db_inst $cell]]} {
           continue
         }
         set slow [flavor_of $master_name R]
@@ -371,50 +401,65 @@ foreach corner [lreverse $corners] {
 puts [format "SWAP: %d cells swapped for hold" $hold_swaps]
 
 # Port registers' clock arrival at the slow corner
-proc clock_pin_of {name} {
-  foreach pin_name {CLK clk} {
-    set pin [get_pins -quiet $name/$pin_name]
-    if {$pin ne ""} {
-      return $pin
-    }
-  }
-  return ""
-}
 # At the top the test clock reaches the same clock pins, and a pin's arrival
 # is the latest of every clock's, so test_mode is held at 0 while they are
-# read, as in functional mode (top-14's registers read 2.7 ns without it)
+# read, as in functional mode (top-14's registers read 2.7 ns without it).
+# At the top an arrival is clk's latency midway between its early and late
+# arrival at the slow corner, read by the procedures of the sign-off SDC
+# helper (/opt/signoff/sdc.tcl, which the SDC sources for its port budgets).
+# The latest arrival alone carries the late derate: top-14's mean read
+# 1,137.9 ps so against sign-off's 1,084.9, and res_last_reg 45.1 ps ahead
+# of it against 60.5 there. The partitions keep the latest arrival, which
+# their sign-off runs pass with.
 proc port_arrivals {registers} {
   if {$::level eq "rse_top"} {
     set_case_analysis 0 [get_ports test_mode]
+    sta::worst_slack_cmd max
   }
   set arrivals {}
   foreach name $registers {
-    set arrival [get_property [clock_pin_of $name] arrival_max_rise]
+    set pin [clock_pin_of $name]
+    if {$::level eq "rse_top"} {
+      set vertex [lindex [$pin vertices] 0]
+      set edge [::clock_arrival::active_edge $vertex]
+      if {$edge eq ""} {
+        error "no active clock edge at $name"
+      }
+      set times [::clock_arrival::at_vertex $vertex $edge]
+      if {![dict exists $times clk $::slow_corner]} {
+        error "no clk arrival at $name at the $::slow_corner corner"
+      }
+      set arrival [sta::time_sta_ui [dict get $times clk $::slow_corner]]
+    } else {
+      set arrival [get_property $pin arrival_max_rise]
+    }
     if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
       error "no clock arrival at $name"
     }
     dict set arrivals $name $arrival
   }
+  # The mean that a register is held to, under the key <mean>. Sign-off's
+  # is clk's mean arrival over all its registers, the one the port budgets
+  # count from (top-14: 1,084.9 ps at SS, where the 575 port registers'
+  # own mean is about 20 ps earlier). The partitions keep the port
+  # registers' own mean.
   if {$::level eq "rse_top"} {
+    dict set arrivals <mean> [mean_clock_arrival clk $::slow_corner]
     unset_case_analysis [get_ports test_mode]
+  } else {
+    dict set arrivals <mean> [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
   }
   return $arrivals
 }
 proc mean_of {arrivals} {
-  return [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  return [dict get $arrivals <mean>]
 }
 set ahead_limit 40.0
 set setup_before [worst_slack slow max]
-# At the top this session reads a register 16 ps less ahead than sign-off
-# does (top-14: u_readout.read_pointer[0]_reg 45 ps ahead of the mean here,
-# 61 ps there), so the limit is 30 ps
-if {$level eq "rse_top"} {
-  set ahead_limit 30.0
-}
 # The latest register's lateness against the mean
 proc worst_late {arrivals} {
   set mean [mean_of $arrivals]
-  return [expr {max(0.0, [tcl::mathfunc::max {*}[dict values $arrivals]] - $mean)}]
+  return [expr {max(0.0, [tcl::mathfunc::max {*}[dict values [dict remove $arrivals <mean>]]] - $mean)}]
 }
 if {$level eq "rse_top"} {
   source flow/port_clock.tcl
@@ -474,7 +519,7 @@ puts [format "SWAP: %d port registers, mean clock arrival %.1f ps" [llength $reg
 # Arrivals as they stand after the swaps made so far, so that a register
 # below a buffer already swapped for another is not swapped for again
 set current $arrivals
-foreach name [dict keys $arrivals] {
+foreach name [dict keys [dict remove $arrivals <mean>]] {
   set arrival [dict get $current $name]
   set mean [mean_of $current]
   if {$arrival >= $mean - $ahead_limit} {
@@ -521,7 +566,7 @@ foreach name [dict keys $arrivals] {
 
 # The database keeps its placement and wires; only masters change
 foreach {name from to} $changes {
-  set inst [$block findInst $name]
+  set inst [sta::sta_to_db_inst [get_cells $name]]
   if {[[$inst getMaster] getName] ne $to} {
     error "$name is [[$inst getMaster] getName] in the database, not $to"
   }
