@@ -65,6 +65,58 @@ if {$corners eq "slow"} {
   set slew_pins [lsort -unique $slew_pins]
   puts "ECO top: [llength $slew_pins] pins over their slew limit at the slow corner: $slew_pins"
 
+  # The driver of each such net first goes to its SLVT flavor, which has
+  # the same outline and pins, so that its wires stay. Top-14's and top-17's
+  # slew misses were mostly on four nets that an INVx1 in RVT drove 60 to
+  # 70 um down the channel east of u_lane1 to two of its pins each (up to
+  # 347 ps against 320); in SLVT they read 232 to 247 ps. The buffers that
+  # top-14 and top-17 put on those nets left one router marker each at
+  # u_lane1's edge next to those pins. A pin still over its limit after the
+  # swaps gets a buffer in the fast session.
+  set swapped {}
+  foreach name $slew_pins {
+    set pin [get_pins $name]
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if {[llength $driver] != 1 || [catch {get_cells -of_objects $driver} cell] || $cell eq ""} {
+      puts "ECO top: the net at $name has no driving cell to swap"
+      continue
+    }
+    set cell_name [get_full_name $cell]
+    set master_name [get_property $cell ref_name]
+    if {[dict exists $swapped $cell_name] || ![regexp {^(.*_ASAP7_75t_)(R|L)$} $master_name -> stem]} {
+      continue
+    }
+    set fast ${stem}SL
+    set from [[ord::get_db] findMaster $master_name]
+    set to [[ord::get_db] findMaster $fast]
+    if {$to eq "NULL" || [get_lib_cells -quiet */$fast] eq "" ||
+        [$to getWidth] != [$from getWidth] || [$to getHeight] != [$from getHeight]} {
+      continue
+    }
+    replace_cell $cell [lindex [get_lib_cells */$fast] 0]
+    dict set swapped $cell_name [list $master_name $fast]
+    puts "ECO top: $cell_name $master_name -> $fast for the slew at $name"
+  }
+  if {[dict size $swapped] > 0} {
+    with_output_to_variable report {
+      report_check_types -max_slew -violators -no_line_splits
+    }
+    set slew_pins {}
+    foreach line [split $report \n] {
+      if {[string match *VIOLATED* $line]} {
+        lappend slew_pins [lindex $line 0]
+      } elseif {[regexp {^\s*\S+\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+} $line]} {
+        error "unparsed slew line: $line"
+      }
+    }
+    set slew_pins [lsort -unique $slew_pins]
+    puts "ECO top: [llength $slew_pins] pins over their slew limit after the swaps: $slew_pins"
+  }
+
   # Endpoints within 80 ps of their setup limit, kept out of hold repair in
   # the fast session
   set tight_ends [find_timing_paths -path_delay max -slack_max 80 -group_path_count 1000000 \
@@ -78,15 +130,45 @@ if {$corners eq "slow"} {
   if {$::env(OUTPUT) ne $slew_list} {
     error "the slow session writes $slew_list"
   }
+  # One line a swap (swap CELL FROM TO), then one a pin (pin NAME)
   set channel [open $slew_list.new w]
-  puts $channel [join $slew_pins \n]
+  dict for {cell_name masters} $swapped {
+    puts $channel [list swap $cell_name {*}$masters]
+  }
+  foreach name $slew_pins {
+    puts $channel [list pin $name]
+  }
   close $channel
   file rename -force $slew_list.new $slew_list
   exit
 }
 set channel [open $slew_list]
-set slew_pins [split [string trim [read $channel]]]
+set slew_lines [split [string trim [read $channel]] \n]
 close $channel
+set slew_pins {}
+set slew_swaps {}
+foreach line $slew_lines {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[lindex $line 0] eq "pin" && [llength $line] == 2} {
+    lappend slew_pins [lindex $line 1]
+  } elseif {[lindex $line 0] eq "swap" && [llength $line] == 4} {
+    lappend slew_swaps [lrange $line 1 end]
+  } else {
+    error "unparsed line of $slew_list: $line"
+  }
+}
+# The slow session's swaps, before hold is repaired on the faster drivers
+foreach swap $slew_swaps {
+  lassign $swap cell_name from to
+  set cell [get_cells $cell_name]
+  if {[llength $cell] != 1 || [get_property $cell ref_name] ne $from} {
+    error "$cell_name is not one $from cell"
+  }
+  replace_cell $cell [lindex [get_lib_cells */$to] 0]
+  puts "ECO top: $cell_name $from -> $to for slew"
+}
 
 # Hold checks repaired here: every clock's but scan_clk's, and none at an
 # endpoint near its setup limit at the slow corner (see the head of this file)
@@ -117,6 +199,72 @@ if {[llength $tight_objects] > 0} {
 set hold_slack [sta::worst_slack_cmd min]
 puts [format "ECO top: worst hold %.1f ps on the paths repaired here before" [expr {1e12 * $hold_slack}]]
 
+# Launching flip-flops in RVT before any buffer
+# A flip-flop that launches a hold miss here goes from LVT or SLVT to RVT,
+# the same outline and pins, where neither its own data pins nor any
+# endpoint in its fanout is within 80 ps of its setup limit at the slow
+# corner (the slow session's list; RVT adds a few ps to the clock-to-output
+# delay there). On top-14's last database 149 endpoints missed hold at FF
+# by up to 4.1 ps after the buffers had reached their cap, most behind an
+# LVT flip-flop and RVT hold buffers; SDFHx1 in RVT gave
+# lane_tw_word[472]_reg's path 7.7 ps. The buffers then go where no swap
+# serves, such as the paths from the partitions' outputs.
+set tight_set [dict create]
+foreach name $tight_names {
+  dict set tight_set $name 1
+}
+set launch_paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+set flop_swaps 0
+set flop_list {}
+set seen [dict create]
+foreach path_end $launch_paths {
+  set start [get_property $path_end startpoint]
+  if {[catch {get_cells -of_objects $start} cell] || $cell eq ""} {
+    continue
+  }
+  set cell_name [get_full_name $cell]
+  if {[dict exists $seen $cell_name]} {
+    continue
+  }
+  dict set seen $cell_name 1
+  set master_name [get_property $cell ref_name]
+  if {![regexp {^((?:SDF|DFF)\S*_ASAP7_75t_)(L|SL)$} $master_name -> stem]} {
+    continue
+  }
+  set slow_master ${stem}R
+  set from [[ord::get_db] findMaster $master_name]
+  set to [[ord::get_db] findMaster $slow_master]
+  if {$to eq "NULL" || [get_lib_cells -quiet */$slow_master] eq "" ||
+      [$to getWidth] != [$from getWidth] || [$to getHeight] != [$from getHeight]} {
+    continue
+  }
+  set near 0
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[dict exists $tight_set [get_full_name $pin]]} {
+      set near 1
+    }
+  }
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+      if {[dict exists $tight_set [get_full_name $end]]} {
+        set near 1
+      }
+    }
+  }
+  if {!$near} {
+    lappend flop_list $cell_name $slow_master
+  }
+}
+unset launch_paths
+# The swaps follow the search, so that the timer is updated once
+foreach {cell_name slow_master} $flop_list {
+  replace_cell [get_cells $cell_name] [lindex [get_lib_cells */$slow_master] 0]
+  incr flop_swaps
+}
+set hold_slack [sta::worst_slack_cmd min]
+puts [format "ECO top: %d launching flip-flops to RVT; worst hold %.1f ps after, TNS %.1f ps" $flop_swaps \
+  [expr {1e12 * $hold_slack}] [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
@@ -136,6 +284,7 @@ port_clock::channels
 set slew_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set dbu [$block getDbUnitsPerMicron]
 set touched [dict create]
+set new_nets [dict create]
 set mended 0
 foreach name $slew_pins {
   set iterm [$block findITerm $name]
@@ -144,6 +293,15 @@ foreach name $slew_pins {
     continue
   }
   set net [$iterm getNet]
+  # A pin that an earlier buffer of this loop took over is left to it: the
+  # slow session lists every load that misses, and top-14 put a second
+  # buffer on each of three such nets (slewbuf_4 to slewbuf_6), placed
+  # midway along a channel path that ran 30 um south of the loads and back;
+  # slewbuf_6's net then kept the one router marker at u_lane1's edge
+  if {[dict exists $new_nets [$net getName]]} {
+    puts "ECO top: $name is carried by [[[$net getFirstOutput] getInst] getName] already; left"
+    continue
+  }
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} {
     puts "ECO top: $name has no driving cell; left"
@@ -186,6 +344,7 @@ foreach name $slew_pins {
   $buffer setPlacementStatus PLACED
   dict set touched [$net getName] $net
   dict set touched [$new_net getName] $new_net
+  dict set new_nets [$new_net getName] 1
   puts [format "ECO top: %s at (%.1f, %.1f) on %s, %.1f um along its path, carries %d loads" [$buffer getName] \
     [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}] [$net getName] [expr {$length / 2.0 / $dbu}] [llength $moved]]
 }
@@ -198,9 +357,48 @@ foreach name $slew_pins {
 # routed database) the repair met hold with 954 buffers, but detailed
 # routing of the 1,895 nets it touched stood at 1,107, 1,067 and 1,045
 # markers after its fourth to sixth iterations and was stopped.
-if {[catch {repair_timing -hold -hold_margin 5 -repair_tns 100 -max_buffer_percent 1} message]} {
+#
+# With the launching flip-flops in RVT first (above), the same cap on
+# top-14's routed database left one endpoint short, by 4.2 ps
+# (lane_bc_word[539]_reg/D, TNS -4.2 ps) at a margin of 3 ps, and TNS
+# -5.6 ps at 5 ps. The margin is 3 ps: this session's figures after the
+# reroute have matched sign-off's to 0.5 ps.
+if {[catch {repair_timing -hold -hold_margin 3 -repair_tns 100 -max_buffer_percent 1} message]} {
   puts "ECO top: hold repair stopped: $message"
 }
+
+# Endpoints the repair left: a buffer in RVT at the endpoint's pin, up to
+# three each and at most 20 endpoints. These endpoints are not near their
+# setup limit (the others are left out above), and a BUFx2 adds about
+# 12 ps at FF and 25 ps at SS.
+set left_buffers 0
+set left_paths [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
+set left_names {}
+foreach path_end $left_paths {
+  lappend left_names [get_full_name [get_property $path_end endpoint]]
+}
+unset left_paths
+foreach name $left_names {
+  for {set try 0} {$try < 3} {incr try} {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+      puts "ECO top: $name is not one load pin; left"
+      break
+    }
+    set path_end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
+    if {$path_end eq "" || [get_property $path_end slack] >= 0} {
+      break
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name holdend_$left_buffers -net_name holdend_${left_buffers}_net
+    incr left_buffers
+  }
+}
+puts [format "ECO top: %d buffers at %d endpoints the repair left; worst hold %.1f ps, TNS %.1f ps" $left_buffers \
+  [llength $left_names] [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
 release_resized_overlaps $block $before $locked_here
 detailed_placement
 foreach name $locked_here {
