@@ -49,20 +49,26 @@ foreach sdc_file $::env(SDC_FILES) {
 set_propagated_clock [all_clocks]
 write_timing_summary $report_dir/eco_top_before_$corners.rpt
 
-if {$corners eq "slow"} {
-  # Slew misses on the extracted wires: a pin, its limit, its slew, its slack
+# Pins over their slew limit: the report gives a pin, its limit, its slew
+# and its slack on each line
+proc slew_violators {} {
   with_output_to_variable report {
     report_check_types -max_slew -violators -no_line_splits
   }
-  set slew_pins {}
+  set pins {}
   foreach line [split $report \n] {
     if {[string match *VIOLATED* $line]} {
-      lappend slew_pins [lindex $line 0]
+      lappend pins [lindex $line 0]
     } elseif {[regexp {^\s*\S+\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+} $line]} {
       error "unparsed slew line: $line"
     }
   }
-  set slew_pins [lsort -unique $slew_pins]
+  return [lsort -unique $pins]
+}
+
+if {$corners eq "slow"} {
+  # Slew misses on the extracted wires
+  set slew_pins [slew_violators]
   puts "ECO top: [llength $slew_pins] pins over their slew limit at the slow corner: $slew_pins"
 
   # The driver of each such net first goes to its SLVT flavor, which has
@@ -102,18 +108,7 @@ if {$corners eq "slow"} {
     puts "ECO top: $cell_name $master_name -> $fast for the slew at $name"
   }
   if {[dict size $swapped] > 0} {
-    with_output_to_variable report {
-      report_check_types -max_slew -violators -no_line_splits
-    }
-    set slew_pins {}
-    foreach line [split $report \n] {
-      if {[string match *VIOLATED* $line]} {
-        lappend slew_pins [lindex $line 0]
-      } elseif {[regexp {^\s*\S+\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+} $line]} {
-        error "unparsed slew line: $line"
-      }
-    }
-    set slew_pins [lsort -unique $slew_pins]
+    set slew_pins [slew_violators]
     puts "ECO top: [llength $slew_pins] pins over their slew limit after the swaps: $slew_pins"
   }
 
@@ -199,71 +194,6 @@ if {[llength $tight_objects] > 0} {
 set hold_slack [sta::worst_slack_cmd min]
 puts [format "ECO top: worst hold %.1f ps on the paths repaired here before" [expr {1e12 * $hold_slack}]]
 
-# Launching flip-flops in RVT before any buffer
-# A flip-flop that launches a hold miss here goes from LVT or SLVT to RVT,
-# the same outline and pins, where neither its own data pins nor any
-# endpoint in its fanout is within 80 ps of its setup limit at the slow
-# corner (the slow session's list; RVT adds a few ps to the clock-to-output
-# delay there). On top-14's last database 149 endpoints missed hold at FF
-# by up to 4.1 ps after the buffers had reached their cap, most behind an
-# LVT flip-flop and RVT hold buffers; SDFHx1 in RVT gave
-# lane_tw_word[472]_reg's path 7.7 ps. The buffers then go where no swap
-# serves, such as the paths from the partitions' outputs.
-set tight_set [dict create]
-foreach name $tight_names {
-  dict set tight_set $name 1
-}
-set launch_paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-set flop_swaps 0
-set flop_list {}
-set seen [dict create]
-foreach path_end $launch_paths {
-  set start [get_property $path_end startpoint]
-  if {[catch {get_cells -of_objects $start} cell] || $cell eq ""} {
-    continue
-  }
-  set cell_name [get_full_name $cell]
-  if {[dict exists $seen $cell_name]} {
-    continue
-  }
-  dict set seen $cell_name 1
-  set master_name [get_property $cell ref_name]
-  if {![regexp {^((?:SDF|DFF)\S*_ASAP7_75t_)(L|SL)$} $master_name -> stem]} {
-    continue
-  }
-  set slow_master ${stem}R
-  set from [[ord::get_db] findMaster $master_name]
-  set to [[ord::get_db] findMaster $slow_master]
-  if {$to eq "NULL" || [get_lib_cells -quiet */$slow_master] eq "" ||
-      [$to getWidth] != [$from getWidth] || [$to getHeight] != [$from getHeight]} {
-    continue
-  }
-  set near 0
-  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-    if {[dict exists $tight_set [get_full_name $pin]]} {
-      set near 1
-    }
-  }
-  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-    foreach end [get_fanout -from $pin -endpoints_only -flat] {
-      if {[dict exists $tight_set [get_full_name $end]]} {
-        set near 1
-      }
-    }
-  }
-  if {!$near} {
-    lappend flop_list $cell_name $slow_master
-  }
-}
-unset launch_paths
-# The swaps follow the search, so that the timer is updated once
-foreach {cell_name slow_master} $flop_list {
-  replace_cell [get_cells $cell_name] [lindex [get_lib_cells */$slow_master] 0]
-  incr flop_swaps
-}
-set hold_slack [sta::worst_slack_cmd min]
-puts [format "ECO top: %d launching flip-flops to RVT; worst hold %.1f ps after, TNS %.1f ps" $flop_swaps \
-  [expr {1e12 * $hold_slack}] [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
 
 set before {}
 foreach inst [$block getInsts] {
@@ -358,47 +288,17 @@ foreach name $slew_pins {
 # routing of the 1,895 nets it touched stood at 1,107, 1,067 and 1,045
 # markers after its fourth to sixth iterations and was stopped.
 #
-# With the launching flip-flops in RVT first (above), the same cap on
-# top-14's routed database left one endpoint short, by 4.2 ps
-# (lane_bc_word[539]_reg/D, TNS -4.2 ps) at a margin of 3 ps, and TNS
-# -5.6 ps at 5 ps. The margin is 3 ps: this session's figures after the
-# reroute have matched sign-off's to 0.5 ps.
-if {[catch {repair_timing -hold -hold_margin 3 -repair_tns 100 -max_buffer_percent 1} message]} {
+# Top-19 put the flip-flops that launch a miss in RVT first (279 of them),
+# repaired at a 3 ps margin and buffered what was left. The buffers then
+# went to the capture's broadcast nets (bcw_word to the lanes' bc_thru_in
+# and the top's lane_bc_word registers), long nets that this session reads
+# at the fast corner only: after routing, 54 pins over the slew limit at
+# SS, setup -348 ps (-202 ps after the swap round) and hold -12.8 ps. This
+# session is back at top-17's settings, and the swap round puts the
+# launching flip-flops in RVT where setup allows (flow/eco_swap.tcl).
+if {[catch {repair_timing -hold -hold_margin 5 -repair_tns 100 -max_buffer_percent 1} message]} {
   puts "ECO top: hold repair stopped: $message"
 }
-
-# Endpoints the repair left: a buffer in RVT at the endpoint's pin, up to
-# three each and at most 20 endpoints. These endpoints are not near their
-# setup limit (the others are left out above), and a BUFx2 adds about
-# 12 ps at FF and 25 ps at SS.
-set left_buffers 0
-set left_paths [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
-set left_names {}
-foreach path_end $left_paths {
-  lappend left_names [get_full_name [get_property $path_end endpoint]]
-}
-unset left_paths
-foreach name $left_names {
-  for {set try 0} {$try < 3} {incr try} {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
-      puts "ECO top: $name is not one load pin; left"
-      break
-    }
-    set path_end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1] 0]
-    if {$path_end eq "" || [get_property $path_end slack] >= 0} {
-      break
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name holdend_$left_buffers -net_name holdend_${left_buffers}_net
-    incr left_buffers
-  }
-}
-puts [format "ECO top: %d buffers at %d endpoints the repair left; worst hold %.1f ps, TNS %.1f ps" $left_buffers \
-  [llength $left_names] [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::total_negative_slack_cmd min]}]]
 release_resized_overlaps $block $before $locked_here
 detailed_placement
 foreach name $locked_here {
