@@ -141,9 +141,96 @@ if {[llength $srams] != $expected_srams} {
 # Constraints
 # The SDC counts its port budgets from the tree's mean arrival once the tree
 # is built. The estimate has no tree, so its clocks stay ideal.
+#
+# At the top the port budgets count from the mean as the top's own sign-off
+# reads it: there the partitions are timing views, and the mean and the
+# reference register are taken over the top's own registers. Flattened, the
+# SDC helper (/opt/signoff/sdc.tcl) would take them over every register, the
+# partitions' among them: on top-14 it chose u_lane3/table_wdata[102]_reg,
+# clocked about 100 ps after the top's own registers at FF, and every output
+# then read a hold miss of up to 44 ps that the top's sign-off does not have.
+# The SDC is read from a copy in which at_mean_arrival names the procedure
+# below, which does what the helper's does over the top-level registers
+# (the instances without a hierarchy separator), with the helper's own
+# procedures for each register's latency.
+proc flat_at_mean_arrival {clock} {
+  # Before the tree, and for a clock that reaches no register (s_axi_aclk,
+  # forwarded on its port), the helper's words stand
+  set words [at_mean_arrival $clock]
+  if {!$::clock_tree_built || "-reference_pin" ni $words} {
+    return $words
+  }
+  # As the helper's own procedure does, the clocks are propagated first
+  foreach other [sta::all_clocks] {
+    if {![$other is_virtual] && ![$other is_propagated]} {
+      sta::set_propagated_clock $other
+    }
+  }
+  sta::worst_slack_cmd max
+  set name [get_full_name [get_clocks $clock]]
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string first / [get_full_name [$pin instance]]] >= 0} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} {
+      continue
+    }
+    set times [::clock_arrival::at_vertex $vertex $edge]
+    if {[dict exists $times $name]} {
+      lappend latencies $pin [lindex [dict get $times $name] 1]
+    }
+  }
+  if {[llength $latencies] == 0} {
+    stop "no top-level register is clocked by $name, which reaches registers in the partitions"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+  set ranked {}
+  foreach {pin time} $latencies {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    lappend ranked [list [expr {abs([lindex [dict get $rising $name] 1] - $mean)}] [get_full_name $pin] $pin]
+  }
+  if {[llength $ranked] == 0} {
+    stop "every top-level register sees $name inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  note [format "  port budgets of %s from %s, %.1f ps from the top-level mean of %.1f ps over %d registers" \
+    $name $label [expr {$off * 1e12}] [expr {$mean * 1e12}] [dict size $latencies]]
+  return [list -clock $name -reference_pin $pin]
+}
 set ::rse_mode $mode
 set ::clock_tree_built [expr {!$estimate}]
-read_sdc $sdc_file
+# The mean is read on the extracted wires, as at sign-off, so at the top the
+# parasitics are read before the SDC too, and again after it below, since a
+# load that the SDC sets is timed wrongly until they are read again
+if {$design eq "rse_top" && !$estimate} {
+  read_spef [dict get $spef $design]
+  foreach {instance module} $instances {
+    read_spef -path $instance [dict get $spef $module]
+  }
+}
+if {$design eq "rse_top"} {
+  set channel [open $sdc_file]
+  set text [read $channel]
+  close $channel
+  set calls [regsub -all {\[at_mean_arrival } $text {[flat_at_mean_arrival } text]
+  if {$calls == 0} {
+    stop "$sdc_file calls at_mean_arrival nowhere"
+  }
+  note "  $calls port budget references in $sdc_file counted from the top-level registers"
+  set flat_sdc [file rootname $report_file].sdc
+  set channel [open $flat_sdc w]
+  puts -nonewline $channel $text
+  close $channel
+  read_sdc $flat_sdc
+} else {
+  read_sdc $sdc_file
+}
 if {!$estimate} {
   set_propagated_clock [all_clocks]
 }
