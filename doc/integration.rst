@@ -46,22 +46,21 @@ high it clocks every register of the engine, including the AXI domain, and
 ``s_axi_aclk`` then follows ``scan_clk``. ``test_mode`` must be static in
 functional use.
 
-The link budgets count from the mean clock arrival at the engine's link port
-registers, and the neighbours balance their own clocks against it. On the
-routed top of the fourth pass (sign-off run top-7, before its ECO) that
-latency was:
+The link budgets count from the mean clock arrival at the engine's registers
+(clk's mean over all of them, as the port budgets take it), and the
+neighbours balance their own clocks against it. On the routed top of the
+tenth pass (sign-off run top-20) that latency was:
 
-======  ===========  ===========
-Corner  Mean (ns)    Latest (ns)
-======  ===========  ===========
-Slow    0.995        1.095
-Typ     0.780        0.870
-Fast    0.662        0.747
-======  ===========  ===========
+======  ===========  ==========================================
+Corner  Mean (ns)    Port registers, farthest from the mean (ns)
+======  ===========  ==========================================
+Slow    1.085        0.042 early (``u_queue.scored[1]_reg``)
+Typ     0.837        0.037 early (same register)
+Fast    0.699        0.034 early (same register)
+======  ===========  ==========================================
 
-The latest register (``axi_in_reset_reg``) lies 0.100 ns after the mean,
-against a port skew limit of 0.05 ns, so these figures will move when the
-top's tree is balanced (see below).
+Every one of the 573 port registers lies within the port skew limit of
+0.05 ns of the mean at every corner.
 
 Resets
 ------
@@ -176,9 +175,9 @@ Open items
 ================================  ==============================================================
 Item                              Status
 ================================  ==============================================================
-Clock latency at the link port    Measured on top-6 (above). The port skew at the link port
-registers                         registers is 0.095 ns against 0.05 ns, so the latency is not
-                                  yet final.
+Clock latency at the link port    Measured on top-20 (above), with the port skew met at every
+registers                         corner. The top is not signed off (hold at the fast corner),
+                                  so a later build may move it by a few picoseconds.
 Scan chain lengths                48 chains: 11 of 559 and 560 flops in the top, 9 of 635 and
                                   636 in the capture, 7 of 486 and 487 in each lane.
 ================================  ==============================================================

@@ -66,8 +66,14 @@ top-14   rse_top      route       -37.4     -200.6    -21.4      0            0 
 top-14   rse_top      ECO         n/r       n/r       n/r        n/r          1,593    1,383 hold buffers; stopped after 6 iterations
 top-14   rse_top      last ECO    n/r       n/r       -4.1       n/r          1        8 slew + 461 hold buffers (cap), TOP_ECO=0
 top-14   rse_top      sign-off    +7.5      0         -4.1       n/r          1        39,954 (5,248), TOP_ECO=0
+t10      rse_top      swap        +7.5      0         -4.0       n/r          1        study on top-14, slack/clocks/electrical only
+top-17   rse_top      last ECO    n/r       n/r       n/r        n/r          0        SLVT slew swaps; stopped by an edit mid-run
+top-19   rse_top      last ECO    n/r       n/r       -12.8      n/r          1        279 flip-flops to RVT first
+top-19   rse_top      swap        -202.3    n/r       -12.8      n/r          1        54 slew misses at SS; stopped
+top-20   rse_top      last ECO    n/r       n/r       n/r        n/r          0        5 SLVT swaps, 1 slew + 461 hold buffers
+top-20   rse_top      sign-off    +7.3      0         -3.9       n/r          0        39,947 (5,246), TOP_ECO=0
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full
 pass, Second pass, Third pass, Fourth pass, Fifth pass, Sixth pass,
-Seventh pass, Eighth pass and Ninth pass.
+Seventh pass, Eighth pass, Ninth pass and Tenth pass.

@@ -12,20 +12,14 @@ all 32 macros and scan.
 
 ![Routed capture partition](runs/pictures/rse_capture_final.png)
 
-![Routed top, top-14](runs/pictures/rse_top_14_final.png)
+![Routed top, top-20](runs/pictures/rse_top_20_final.png)
 
 **Status: not signed off.** The lane gives SIGNOFF PASS in its l5 run (setup +23.1 ps, hold
 +5.9 ps, IR drop 0.77%, no DRC marker, LVS clean). The capture gives SIGNOFF PASS in its c7 run
 (setup +114.1 ps, hold +5.9 ps, port skew 0.0436 ns, worst slew 317.7 ps, IR drop 0.91%, no DRC
 marker, LVS clean), after a second ECO round of threshold-voltage swaps. Both partitions were built
 again from a clean checkout and gave the same databases byte for byte (`runs/ninth_pass.rst`).
-The top, on the l5 and c7 views, gives SIGNOFF OPEN in its top-14 run, built by `make` with the
-timing ECO passing through (`TOP_ECO=0`) after that ECO's own detailed routing did not converge
-(`build/signoff/rse_top_14`): hold -4.1 ps at FF on 149 endpoints in every mode, where the last
-ECO stopped at its buffer cap; port skew 0.060 ns at SS (18 of 573 port registers early; TT and
-FF pass); one M4 spacing marker at the edge of a lane. Setup +7.5 ps, TT and SS hold, slew, clock
-slew, DRC, LVS, IR drop (1.47%), taps and every other check pass, and the scan shift simulation
-passes through all 48 chains. The records of the earlier top runs are in `runs/`
+The top, on the l5 and c7 views, gives SIGNOFF OPEN in its top-20 run, built by `make` (`build/signoff/rse_top_20`), on one item: hold -3.9 ps at FF on 36 endpoints in every mode, all on paths from the capture's outputs into the top's `lane_bc_word` registers, where the last ECO stopped at its buffer cap. Setup +7.3 ps, TT and SS hold, port skew (0.042 ns at SS), clock slew (59.6 ps at TT), slew, the router's markers (none), DRC, LVS, IR drop (1.47%), taps and every other check pass. Flat timing across the levels misses by up to 16.3 ps on paths across the partitions' edges, where the top's sign-off, through the partitions' timing views, reads about 11 ps more slack than flat timing does. The top has not yet been built to its end from a clean checkout: its tree stage is not repeatable from one run to the next (the tenth pass record). The records of the earlier top runs are in `runs/`
 (`runs/runs.rst` lists every run). `signoff/pending` lists every open item with its figure.
 
 **RTL freeze** is declared at commit 747ebec. After it an RTL change needs a reason from a report,
@@ -38,19 +32,19 @@ the kit's typical-only estimates, so every SRAM timing figure is an estimate.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup and hold in every mode, slow and fast corners, extracted | >= 0 | lane: setup +23.1 ps, hold +5.9 ps; capture: setup +114.1 ps, hold +5.9 ps (all modes); top-14 (last ECO, timing ECO passed through): setup +7.5 ps, hold +16.8 ps (SS), +3.5 ps (TT), -4.1 ps (FF, 149 endpoints) in every mode; earlier: top-13p -19.1 ps at FF (215 endpoints), top-12e (timing ECO, side folder) -31.3 ps at FF (27 endpoints) | sign-off runs l5, c7, top-14, top-13p, top-12e | lane, capture met; top hold missed at FF |
+| Setup and hold in every mode, slow and fast corners, extracted | >= 0 | lane: setup +23.1 ps, hold +5.9 ps; capture: setup +114.1 ps, hold +5.9 ps (all modes); top-20: setup +7.3 ps, hold +11.5 ps (SS), +5.5 ps (TT), -3.9 ps (FF, 36 endpoints from the capture's outputs) in every mode; earlier: top-14 -4.1 ps at FF (149 endpoints), top-13p -19.1 ps (215) | sign-off runs l5, c7, top-20, top-14, top-13p | lane, capture met; top hold missed at FF |
 | Sustained throughput | <= 320 cycles per die | 281 cycles per die average, worst gap 318 | bench `+test=workload` | met |
 | MBIST march, all 32 macros | < 6,000 cycles | 2,626 cycles | bench `+test=mbist` | met |
 | SRAM path margin (requirement 8) | 25 ps beyond uncertainty | 130.5 ps flat (capture), lane 191.8 ps | `scripts/flat_timing.py` on the l5, c7 and top-12 sign-off runs | met |
 | Cells as placed (before the clock tree) | about 120,000 | lane 18,119 (x4), capture 23,685, top 20,604: 116,765 in all; final: lane 22,753, capture 30,526, top 39,485 | full-4, top-5 (as placed); l5, c7, top-12 (final) | met as placed |
 | Utilization | 52% capture, 54% lane | lane 57.1% final; capture 55.0% final | l5, c7 | capture met; lane over by 0.1 point beyond the 3-point band |
 | Strip aspect ratio | 5:1 | 707.3 x 143.6 um (4.92:1); lane 98.7 x 120.2 um, capture 241.5 x 120.2 um | full pass | met |
-| Scan chains | <= 48, each < 700 flops | 48: top 11 of 564 to 565 (top-11; 560 on top-7), capture 8 x 636 and 1 x 637, lane 7 x 487 (486 to 487 in the shift run); the shift simulation passed through all 48 chains of the full-4 and top-7 final netlists, through the 7 and 9 chains of the l5 and c5 netlists and all 48 of top-11 (sixth pass), through the chains of c7 and all 48 of top-12 (seventh pass), and all 48 of top-14 (ninth pass) | chain check, `scripts/scan_shift.py` | met |
-| SLVT share | <= 35% of cells | lane 10.3%, capture 6.4%, top 3.1% final | `scripts/check_targets.py` on l5, c7, top-14 | met |
-| Well taps in every row | a tap at least every 49.9 um (the floorplan's pitch) | lane, capture, top-14: 49.8 um at most (top-12: 24 rows under the capture's keep-out, up to 299.3 um) | `scripts/check_targets.py` on l5, c7, top-14, top-12 | met |
-| Static IR drop | 1% per partition, 2% top | lane 0.77% (VSS) at a result SRAM; capture 0.91%; top 1.47% (VSS) | sign-off runs l5, c7, top-14 | met |
-| DRC, LVS | no class beyond a stock block's | lane, capture (l5, c7): no marker beyond a stock block's, no router marker, LVS clean; top-14: DRC and LVS clean, one router marker (M4 spacing at the edge of a lane; top-12: none) | sign-off runs l5, c7, top-14, top-12 | lane, capture met; top one router marker |
-| Flat timing across both levels | >= 0 in every mode | top-14 (last ECO): slow corner met (setup +9.1 ps, +25.1 ps between the levels; hold +3.4 ps); fast hold -43.9 ps (-16.3 ps between the levels), shift fast -44.2 ps; SRAM margin 130.5 ps | `scripts/flat_timing.py` on the l5, c7 and top-14 sign-off runs | missed (fast hold) |
+| Scan chains | <= 48, each < 700 flops | 48: top 11 of 564 to 565 (top-11; 560 on top-7), capture 8 x 636 and 1 x 637, lane 7 x 487 (486 to 487 in the shift run); the shift simulation passed through all 48 chains of the full-4 and top-7 final netlists, through the 7 and 9 chains of the l5 and c5 netlists and all 48 of top-11 (sixth pass), through the chains of c7 and all 48 of top-12 (seventh pass), all 48 of top-14 (ninth pass) and top-20 (tenth pass) | chain check, `scripts/scan_shift.py` | met |
+| SLVT share | <= 35% of cells | lane 10.3%, capture 6.4%, top 3.1% final | `scripts/check_targets.py` on l5, c7, top-20 | met |
+| Well taps in every row | a tap at least every 49.9 um (the floorplan's pitch) | lane, capture, top-20: 49.8 um at most (top-12: 24 rows under the capture's keep-out, up to 299.3 um) | `scripts/check_targets.py` on l5, c7, top-20, top-12 | met |
+| Static IR drop | 1% per partition, 2% top | lane 0.77% (VSS) at a result SRAM; capture 0.91%; top 1.47% (VSS) | sign-off runs l5, c7, top-20 | met |
+| DRC, LVS | no class beyond a stock block's | lane, capture (l5, c7), top-20: no marker beyond a stock block's, no router marker, LVS clean (top-14 and top-19: one router marker each at the edge of `u_lane1`) | sign-off runs l5, c7, top-20 | met |
+| Flat timing across both levels | >= 0 in every mode | top-20, with the port budgets counted from the top-level registers as at the top's sign-off: 3 of 8 sessions pass; hold -16.3 ps at FF in every mode (TNS -2,271 ps), all on paths across the partitions' edges (capture outputs into `lane_bc_word` registers; -8 to -12 ps at the lanes); setup -4.5 ps at SS in func and mbist (`fail_data[62]` into the capture); the partitions alone pass; SRAM margin 130.5 ps | `scripts/flat_timing.py` on the l5, c7 and top-20 sign-off runs | missed (paths across the partitions' edges) |
 | Testbench on RTL | 12 runs pass, coverage 90% | 12 of 12; lines 99.4%, branches 99.4%; mutants 100% of 30, 85% of 20 in control logic | sign-off `--only lock,design,bench,coverage,mutants` | met |
 | Testbench on netlists | every run from three random starts and ones | the lane's, capture's and top's synthesized and final netlists pass (gatesim) | sign-off runs l5, c7, top-12 | met |
 
