@@ -256,6 +256,13 @@ Own checks
   views are written from the flow's own extraction (``9_final_*.spef``),
   and sign-off extracts its own; the two were not compared.
 
+CI
+--
+
+``.ci/run`` passed in a clean clone with an empty HOME on e66fe88, which
+holds every flow and script change of this pass (about 11.5 min, on 7
+cores). The record commits after it change no code.
+
 Next steps
 ----------
 
