@@ -196,6 +196,14 @@ SLVT 3.08%, utilization 81.32%, the longest run without a tap 49.79 um.
 .. image:: pictures/rse_top_20_final.png
    :alt: Top-20, final
 
+A study on top-20's swap-round database, in a side folder: a BUFx2 in RVT
+at the pin of each of the 36 endpoints short at FF (read at -3.93 ps with
+the last ECO's parasitics, as at sign-off) brought the worst to +0.01 ps
+before routing, which leaves no margin. The 72 nets it touched were routed
+again: 863, 299, 272, 69, 38, 33 and 33 markers after seven iterations
+(about 35 min at 8 threads), and the study was stopped there, not finished
+and not signed off.
+
 The top from a clean checkout
 -----------------------------
 
