@@ -89,9 +89,20 @@ SWAP_INPUT_rse_capture := 8_eco_repair
 SWAP_INPUT_rse_top := 8_eco_top
 $(BUILD)/rse_top/stamps/eco_top.sha: flow/setup.tcl flow/eco_top.tcl flow/eco_common.tcl flow/port_clock.tcl $(BUILD)/rse_top/8_eco_repair.odb $(SDC_rse_top) FORCE
 	$(hash_inputs)
-$(BUILD)/rse_top/8_eco_top.odb: $(BUILD)/rse_top/stamps/eco_top.sha
+$(BUILD)/rse_top/8_eco_top.odb $(BUILD)/rse_top/eco_top.spef &: $(BUILD)/rse_top/stamps/eco_top.sha
 	$(call run_stage,rse_top,flow/eco_top.tcl,$(BUILD)/rse_top/8_eco_repair.odb,$(BUILD)/rse_top/eco_top_slew_pins.txt,slow)
-	$(call run_stage,rse_top,flow/eco_top.tcl,$(BUILD)/rse_top/8_eco_repair.odb,$@,fast)
+	$(call run_stage,rse_top,flow/eco_top.tcl,$(BUILD)/rse_top/8_eco_repair.odb,$(BUILD)/rse_top/8_eco_top.odb,fast)
+
+# The top's last hold round, after the swap round: a buffer in front of each
+# endpoint still at its hold limit at the fast corner (flow/eco_hold.tcl).
+# The partitions' final stage reads the swap round's database.
+FINISH_INPUT_rse_lane := 8_eco
+FINISH_INPUT_rse_capture := 8_eco
+FINISH_INPUT_rse_top := 8_eco_hold
+$(BUILD)/rse_top/stamps/eco_hold.sha: flow/setup.tcl flow/eco_hold.tcl flow/eco_common.tcl $(BUILD)/rse_top/8_eco.odb $(BUILD)/rse_top/eco_top.spef $(SDC_rse_top) FORCE
+	$(hash_inputs)
+$(BUILD)/rse_top/8_eco_hold.odb: $(BUILD)/rse_top/stamps/eco_hold.sha
+	$(call run_stage,rse_top,flow/eco_hold.tcl,$(BUILD)/rse_top/8_eco.odb,$@,fast)
 
 define level_rules
 synth-$(1): $(BUILD)/$(1)/synth/1_synth.v
@@ -201,10 +212,10 @@ gds-$(1): $(BUILD)/$(1)/9_final.gds
 handoff-$(1): $(BUILD)/$(1)/9_final.gds $(foreach mode,func mbist shift,$(BUILD)/$(1)/9_final_$(mode).sdc)
 .PHONY: finish-$(1) gds-$(1) handoff-$(1)
 
-$(BUILD)/$(1)/stamps/finish.sha: flow/setup.tcl flow/finish.tcl $(BUILD)/$(1)/8_eco.odb $$(SDC_$(1)) FORCE
+$(BUILD)/$(1)/stamps/finish.sha: flow/setup.tcl flow/finish.tcl $(BUILD)/$(1)/$(FINISH_INPUT_$(1)).odb $$(SDC_$(1)) FORCE
 	$$(hash_inputs)
 $(BUILD)/$(1)/9_final.odb $(BUILD)/$(1)/9_final.def $(BUILD)/$(1)/9_final.v $(BUILD)/$(1)/9_final_slow.spef $(BUILD)/$(1)/9_final_typical.spef $(BUILD)/$(1)/9_final_fast.spef &: $(BUILD)/$(1)/stamps/finish.sha
-	$$(call run_stage,$(1),flow/finish.tcl,$(BUILD)/$(1)/8_eco.odb,$(BUILD)/$(1)/9_final.odb,slow fast)
+	$$(call run_stage,$(1),flow/finish.tcl,$(BUILD)/$(1)/$(FINISH_INPUT_$(1)).odb,$(BUILD)/$(1)/9_final.odb,slow fast)
 
 # The top's GDS takes in the partitions' own
 $(BUILD)/$(1)/stamps/gds.sha: flow/gds.py $(BUILD)/$(1)/9_final.def $(if $(filter rse_top,$(1)),$(foreach p,$(PARTITIONS),$(BUILD)/$(p)/9_final.gds $(BUILD)/$(p)/views/$(p).lef)) FORCE

@@ -142,6 +142,21 @@ proc driver_of_net {net} {
   return ""
 }
 
+# The buffer or inverter that drives a pin's net; "" where another cell or a
+# port drives it, or, with alone set, where the net has other loads
+proc buffer_driving {pin {alone 0}} {
+  set net [get_nets -of_objects $pin]
+  set driver [driver_of_net $net]
+  if {$driver eq "" || ($alone && [llength [get_pins -of_objects $net]] != 2)} {
+    return ""
+  }
+  set cell [get_cells -of_objects $driver]
+  if {![regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+    return ""
+  }
+  return $cell
+}
+
 set hold_before {}
 foreach corner $corners {
   dict set hold_before $corner [worst_slack $corner min]
@@ -528,15 +543,11 @@ foreach name [dict keys [dict remove $arrivals <mean>]] {
   puts [format "SWAP: %s clock %.1f ps ahead of the mean" $name [expr {$mean - $arrival}]]
   set pin [clock_pin_of $name]
   for {set level_up 0} {$level_up < 3} {incr level_up} {
-    set driver [driver_of_net [get_nets -of_objects $pin]]
-    if {$driver eq ""} {
+    set cell [buffer_driving $pin]
+    if {$cell eq ""} {
       break
     }
-    set cell [get_cells -of_objects $driver]
     set master_name [get_property $cell ref_name]
-    if {![regexp {^(BUF|INV)} $master_name]} {
-      break
-    }
     set slow [flavor_of $master_name R]
     if {$slow ne "" && $slow ne $master_name} {
       swap $cell $slow
@@ -562,6 +573,80 @@ foreach name [dict keys [dict remove $arrivals <mean>]] {
   }
   set current [port_arrivals $registers]
   puts [format "SWAP: %s now %.1f ps ahead" $name [expr {[mean_of $current] - [dict get $current $name]}]]
+}
+
+# Partition clocks
+# At the top a path that a partition launches starts at the partition's clock
+# pin and runs through its timing view, so its hold miss has no top-level
+# cell on its data side for the hold part to slow: top-20's sign-off missed
+# hold at FF by up to 3.9 ps on 30 paths from the capture's bcw_word outputs
+# into lane_bc_word registers, while the paths into the capture kept 16.8 ps.
+# A buffer that drives nothing but one partition's clock pin delays every
+# path that the partition launches and receives alike. For each partition
+# that launches a hold miss at a corner, such buffers go to RVT, from the
+# clock pin up, while no corner's worst hold gets worse, the total negative
+# hold slack falls, and setup stays where it was.
+proc partition_hold_launchers {corner} {
+  set launchers {}
+  foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    # A path from an input port has no launching cell
+    if {[catch {get_cells -of_objects [get_property $path startpoint]} cell] || $cell eq ""} {
+      continue
+    }
+    if {[get_property $cell ref_name] in $::partitions} {
+      dict incr launchers [get_full_name $cell]
+    }
+  }
+  return $launchers
+}
+if {$level eq "rse_top"} {
+  set partitions {rse_lane rse_capture}
+  set partition_swaps 0
+  foreach corner [lreverse $corners] {
+    dict for {name misses} [partition_hold_launchers $corner] {
+      puts "SWAP: $name launches $misses hold misses at the $corner corner"
+      set pin [get_pins $name/clk]
+      for {set level_up 0} {$level_up < 3} {incr level_up} {
+        set cell [buffer_driving $pin 1]
+        if {$cell eq ""} {
+          break
+        }
+        set master_name [get_property $cell ref_name]
+        set slow [flavor_of $master_name R]
+        if {$slow ne "" && $slow ne $master_name} {
+          set before {}
+          foreach c $corners {
+            dict set before $c [worst_slack $c min]
+          }
+          set tns_before [sta::total_negative_slack_cmd min]
+          swap $cell $slow
+          set kept [setup_kept]
+          foreach c $corners {
+            set now [worst_slack $c min]
+            if {$now < 0 && $now < [dict get $before $c] - 1e-3} {
+              set kept 0
+            }
+          }
+          set tns_now [sta::total_negative_slack_cmd min]
+          if {$tns_now <= $tns_before} {
+            set kept 0
+          }
+          if {!$kept} {
+            swap $cell $master_name
+            puts "SWAP: [get_full_name $cell] $master_name -> $slow taken back (hold or setup)"
+            break
+          }
+          puts [format "SWAP: %s %s -> %s, total negative hold slack %.1f -> %.1f ps" \
+            [get_full_name $cell] $master_name $slow [expr {1e12 * $tns_before}] [expr {1e12 * $tns_now}]]
+          lappend changes [get_full_name $cell] $master_name $slow
+          incr swaps
+          incr partition_swaps
+        }
+        set pin [get_pins [get_full_name $cell]/A]
+      }
+    }
+  }
+  puts "SWAP: $partition_swaps clock buffers of partitions swapped"
 }
 
 # The database keeps its placement and wires; only masters change
