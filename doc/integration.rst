@@ -49,14 +49,14 @@ functional use.
 The link budgets count from the mean clock arrival at the engine's registers
 (clk's mean over all of them, as the port budgets take it), and the
 neighbours balance their own clocks against it. On the routed top of the
-tenth pass (sign-off run top-20) that latency was:
+eleventh pass (sign-off run top-21) that latency was:
 
 ======  ===========  ==========================================
 Corner  Mean (ns)    Port registers, farthest from the mean (ns)
 ======  ===========  ==========================================
 Slow    1.085        0.042 early (``u_queue.scored[1]_reg``)
 Typ     0.837        0.037 early (same register)
-Fast    0.699        0.034 early (same register)
+Fast    0.700        0.034 early (same register)
 ======  ===========  ==========================================
 
 Every one of the 573 port registers lies within the port skew limit of
@@ -175,9 +175,10 @@ Open items
 ================================  ==============================================================
 Item                              Status
 ================================  ==============================================================
-Clock latency at the link port    Measured on top-20 (above), with the port skew met at every
-registers                         corner. The top is not signed off (hold at the fast corner),
-                                  so a later build may move it by a few picoseconds.
+Clock latency at the link port    Measured on top-21 (above), which gives SIGNOFF PASS, with the
+registers                         port skew met at every corner. The top's tree stage is not
+                                  repeatable from run to run, so a build from a clean checkout
+                                  may move it by a few picoseconds.
 Scan chain lengths                48 chains: 11 of 559 and 560 flops in the top, 9 of 635 and
                                   636 in the capture, 7 of 486 and 487 in each lane.
 ================================  ==============================================================

@@ -72,8 +72,12 @@ top-19   rse_top      last ECO    n/r       n/r       -12.8      n/r          1 
 top-19   rse_top      swap        -202.3    n/r       -12.8      n/r          1        54 slew misses at SS; stopped
 top-20   rse_top      last ECO    n/r       n/r       n/r        n/r          0        5 SLVT swaps, 1 slew + 461 hold buffers
 top-20   rse_top      sign-off    +7.3      0         -3.9       n/r          0        39,947 (5,246), TOP_ECO=0
+top-21   rse_top      swap        +7.6      0         -2.0       n/r          n/r      3 partition clock buffers to RVT
+top-21a  rse_top      last hold   n/r       n/r       +0.1       n/r          0        35 new nets left without wires; not kept
+top-21   rse_top      last hold   n/r       n/r       +0.1       n/r          0        35 buffers, 70 nets, 4 iterations
+top-21   rse_top      sign-off    +6.8      0         +0.1       n/r          0        39,982 (5,248), SIGNOFF PASS
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full
 pass, Second pass, Third pass, Fourth pass, Fifth pass, Sixth pass,
-Seventh pass, Eighth pass, Ninth pass and Tenth pass.
+Seventh pass, Eighth pass, Ninth pass, Tenth pass and Eleventh pass.
