@@ -146,6 +146,25 @@ Own checks
   registers (``bcw_word[54]`` to ``lane_bc_word[590]_reg``: -12.0 ps flat,
   +1.0 ps at sign-off). SRAM margin 130.5 ps; the lane and the capture
   alone pass.
+- ``scripts/flat_timing.tcl`` now splits each partition's worst crossing
+  slack by the direction of its port. Run again on the same sign-off runs
+  (``build/flat_timing_top21b``, the same 5 of 8 and the same figures),
+  hold at FF across each edge (ps):
+
+  ==========  ============  ==============
+  Partition   Into it       Out of it
+  ==========  ============  ==============
+  u_capture   +14.9         -12.0
+  u_lane0     +9.2          -7.0
+  u_lane1     -7.3          -7.3
+  u_lane2     -7.9          -0.6
+  u_lane3     -6.8          +9.5
+  ==========  ============  ==============
+
+  (top-20, not split: capture -16.3, lanes -12.4, -11.6, -8.2 and -10.0).
+  ``u_lane1``'s two figures are equal in setup as well (538.4 ps), which
+  points to one path through the lane, in at one port and out at another;
+  that was not traced.
 
 The views against the netlists
 ------------------------------
@@ -168,23 +187,46 @@ reports of one path each (``lane_bc_word[628]_reg`` at sign-off,
 A clock buffer at the partition's clock pin inside the partition would
 shrink both; that means building the partitions again, and was not done.
 
+The top's tree stage without ``optimize_mirroring``
+---------------------------------------------------
+
+Two side runs of the top's tree session (``flow/cts.tcl`` from
+``5_scan.odb``, 4 threads each, side by side), from a copy of the script
+with its one ``optimize_mirroring`` call left out, wrote the same
+``6_cts_tree.odb`` byte for byte (md5 985a61af...). With the call, the
+tenth pass had three runs give three databases. Both side sessions then
+stopped in ``save_image`` after the database was written (GUI-0077: no
+Qt platform, since they ran outside make, which exports
+``QT_QPA_PLATFORM=offscreen``). Two runs are no proof of repeatability; they do point at the one
+command. The flow was not changed: top-21 stands on a tree database that
+was built with the call, and a tree stage without it means building the
+top again from there (about four and a half hours to sign-off).
+
 CI
 --
 
 ``.ci/run`` passed in a clean clone with an empty HOME on 453b89e, which
 holds every flow change of this pass (about 13 min, on 7 cores, beside the
-top's last hold round). The record commits after it change no code.
+top's last hold round). CI_SECOND_PLACEHOLDER
 
 Next steps
 ----------
 
-- Flat timing's hold misses at FF (-12.0 ps) on the capture's outputs: the
-  views read about 12 ps more slack there than flat timing does (above).
+- Flat timing's hold misses at FF: -12.0 ps on the capture's outputs, where
+  the views read about 12 ps more slack than flat timing does (above), and
+  -6.8 to -7.9 ps across the lanes' edges, out of ``u_lane0``, into
+  ``u_lane2`` and ``u_lane3`` and through ``u_lane1`` (table above). Each
+  partition misses in one direction only, but for ``u_lane1``, so a later
+  or earlier clock at each partition's pin would serve all but that one;
+  the swap round reads the views, which do not show these misses.
   A clock buffer at each partition's clock pin, inside the partition, would
   make the views nearer their netlists; a slower buffer before the
   capture's pin at the top would take about 12 ps from the paths into the
   capture, which keep 11.3 ps at sign-off.
 - The top's tree stage is still not repeatable (``optimize_mirroring``),
   so ``make signoff`` from a clean checkout has not been run to its end for
-  the top; top-21 is built by ``make`` from top-14's routed database.
+  the top; top-21 is built by ``make`` from top-14's routed database. Take
+  the call out of the tree stage (two runs without it gave the same
+  database, above) and build the top again from there, from a clean
+  checkout.
 - The lane's utilization (57.1% against 54% +-3) is still open.

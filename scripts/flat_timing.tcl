@@ -357,7 +357,9 @@ if {$design eq "rse_top"} {
   note "Worst paths across a partition boundary (ps)"
   set crossing {max {} min {}}
   foreach {instance module} $instances {
-    set worst {max {} min {}}
+    # Worst slack by check and by the port's direction (into the partition,
+    # or out of it)
+    set worst {max,input {} min,input {} max,output {} min,output {}}
     foreach port_pin [get_pins $instance/*] {
       set direction [get_property $port_pin direction]
       foreach pin [sta::net_connected_pins_sorted [get_nets -of_objects $port_pin]] {
@@ -375,17 +377,19 @@ if {$design eq "rse_top"} {
           set slack [get_property $pin slack_$delay]
           if {[string is double -strict $slack] && abs($slack) < 1e6} {
             dict lappend crossing $delay [list $slack $pin]
-            if {[dict get $worst $delay] eq "" || $slack < [dict get $worst $delay]} {
-              dict set worst $delay $slack
+            if {[dict get $worst $delay,$direction] eq "" || $slack < [dict get $worst $delay,$direction]} {
+              dict set worst $delay,$direction $slack
             }
           }
         }
       }
     }
-    set figures [lmap delay {max min} {
-      expr {[dict get $worst $delay] eq "" ? "none" : [format %.1f [dict get $worst $delay]]}
-    }]
-    note [format "  %-10s setup %9s  hold %9s" $instance {*}$figures]
+    foreach direction {input output} {
+      set figures [lmap delay {max min} {
+        expr {[dict get $worst $delay,$direction] eq "" ? "none" : [format %.1f [dict get $worst $delay,$direction]]}
+      }]
+      note [format "  %-10s %-7s setup %9s  hold %9s" $instance [dict get {input in output out} $direction] {*}$figures]
+    }
   }
 
   foreach delay {max min} {
