@@ -207,7 +207,9 @@ CI
 
 ``.ci/run`` passed in a clean clone with an empty HOME on 453b89e, which
 holds every flow change of this pass (about 13 min, on 7 cores, beside the
-top's last hold round). CI_SECOND_PLACEHOLDER
+top's last hold round). It passed again on 8c5f39b, which adds the
+flat timing report's split by direction (about 14 min). The record commits
+after it change no code.
 
 Next steps
 ----------
