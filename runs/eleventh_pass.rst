@@ -197,10 +197,12 @@ with its one ``optimize_mirroring`` call left out, wrote the same
 tenth pass had three runs give three databases. Both side sessions then
 stopped in ``save_image`` after the database was written (GUI-0077: no
 Qt platform, since they ran outside make, which exports
-``QT_QPA_PLATFORM=offscreen``). Two runs are no proof of repeatability; they do point at the one
-command. The flow was not changed: top-21 stands on a tree database that
-was built with the call, and a tree stage without it means building the
-top again from there (about four and a half hours to sign-off).
+``QT_QPA_PLATFORM=offscreen``). Make runs that stage at 8 threads, and
+two runs are no proof of repeatability; they do point at the one command.
+The flow was not changed: top-21 stands on a tree database that was built
+with the call, and a tree stage without it means building the top again
+from there (about four and a half hours to sign-off, by the stage times of
+top-14 and this pass).
 
 CI
 --
