@@ -565,7 +565,12 @@ if {$level ne "rse_top"} {
   repair_timing -hold -hold_margin 10 -repair_tns 100
 }
 detailed_placement
-optimize_mirroring
+# At the top, optimize_mirroring set four delay buffers' orientation
+# differently from run to run (three runs, three databases); two runs
+# without it wrote the same database.
+if {$level ne "rse_top"} {
+  optimize_mirroring
+}
 check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net
