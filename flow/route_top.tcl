@@ -43,8 +43,8 @@ global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
 # leaf clock buffer now took 135 ps. A second hold repair here, with its
 # buffers routed globally again, never ended: incrementally on top-8 and
 # in full on top-10, the global route was still maze routing after 80 min.
-# So the route stage stops here, and what is left is the ECO's to repair
-# on the detailed routes (TOP_ECO=1, flow/eco.tcl).
+# So the route stage stops here, and what is left is the last ECO's to
+# repair on the detailed routes (flow/eco_top.tcl).
 estimate_parasitics -global_routing
 write_timing_summary $report_dir/route_global_second.rpt
 report_checks -path_delay min -group_path_count 40 -format end > $report_dir/route_hold_second.rpt
