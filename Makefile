@@ -18,13 +18,6 @@ YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
 CHECK_SETUP ?= stop
-# TOP_ECO=1 runs the top's timing repair in the ECO stage (flow/eco.tcl),
-# TOP_ECO=markers only redraws the route stage's markers, and TOP_ECO=0
-# passes the top's routed database through to the swap round. The default
-# is 0: top-14's timing repair left 1,593 router markers after six detailed
-# routing iterations and was stopped, and top-14 and top-16 were built with
-# TOP_ECO=0, the last ECO (flow/eco_top.tcl) repairing hold on their routes.
-TOP_ECO ?= 0
 SIGNOFF ?= signoff
 export FLOW_HOME ?= /opt/orfs/flow
 export QT_QPA_PLATFORM := offscreen
@@ -60,7 +53,7 @@ endef
 # openroad stage: level, script, input, output
 define run_stage
 @mkdir -p $(BUILD)/$(1)/logs
-CHECK_SETUP=$(CHECK_SETUP) STOP_AFTER=$(STOP_AFTER) TOP_ECO=$(TOP_ECO) LEVEL=$(1) INPUT=$(3) OUTPUT=$(4) SDC_FILES="$(SDC_$(1))" CORNERS="$(5)" \
+CHECK_SETUP=$(CHECK_SETUP) STOP_AFTER=$(STOP_AFTER) LEVEL=$(1) INPUT=$(3) OUTPUT=$(4) SDC_FILES="$(SDC_$(1))" CORNERS="$(5)" \
   $(OPENROAD) -threads $(or $(THREADS_$(1)),$(THREADS)) -no_splash -exit -log $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log $(2)
 @! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log \
   || { echo "Constraints name objects that do not exist"; false; }
@@ -69,37 +62,52 @@ endef
 SETUP_CORNERS_rse_lane := slow fast
 SETUP_CORNERS_rse_capture := slow fast
 SETUP_CORNERS_rse_top := slow
-# The top's repair after global routing and its ECO repair hold, so they
-# load both corners (flow/route.tcl, flow/eco.tcl)
+# The top's repair after global routing repairs hold, so it loads both
+# corners (flow/route.tcl)
 ROUTE_CORNERS_rse_top := slow fast
-ECO_CORNERS_rse_top := slow fast
 
-# The top's ECO setting is an input of its ECO stage like a file's content
-$(BUILD)/rse_top/stamps/top_eco.var: FORCE
-	@mkdir -p $(dir $@)
-	@echo "TOP_ECO=$(TOP_ECO)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# The top's last repair on the routed database, with one corner loaded in
-# each session: the slow one lists slew misses and the endpoints near their
-# setup limit, the fast one mends the slew and repairs hold on the other
-# endpoints (flow/eco_top.tcl)
+# The top's ECO on the routed database, with one corner loaded in each
+# session: the slow one lists slew misses and the endpoints near their setup
+# limit, the fast one mends the slew and repairs hold on the other endpoints
+# (flow/eco_top.tcl). The partitions' first ECO is their timing repair
+# (flow/eco.tcl).
 SWAP_INPUT_rse_lane := 8_eco_repair
 SWAP_INPUT_rse_capture := 8_eco_repair
 SWAP_INPUT_rse_top := 8_eco_top
-$(BUILD)/rse_top/stamps/eco_top.sha: flow/setup.tcl flow/eco_top.tcl flow/eco_common.tcl flow/port_clock.tcl $(BUILD)/rse_top/8_eco_repair.odb $(SDC_rse_top) FORCE
+$(BUILD)/rse_top/stamps/eco_top.sha: flow/setup.tcl flow/eco_top.tcl flow/eco_common.tcl flow/eco_lock.tcl flow/port_clock.tcl $(BUILD)/rse_top/7_route.odb $(SDC_rse_top) FORCE
 	$(hash_inputs)
 $(BUILD)/rse_top/8_eco_top.odb $(BUILD)/rse_top/eco_top.spef &: $(BUILD)/rse_top/stamps/eco_top.sha
-	$(call run_stage,rse_top,flow/eco_top.tcl,$(BUILD)/rse_top/8_eco_repair.odb,$(BUILD)/rse_top/eco_top_slew_pins.txt,slow)
-	$(call run_stage,rse_top,flow/eco_top.tcl,$(BUILD)/rse_top/8_eco_repair.odb,$(BUILD)/rse_top/8_eco_top.odb,fast)
+	$(call run_stage,rse_top,flow/eco_top.tcl,$(BUILD)/rse_top/7_route.odb,$(BUILD)/rse_top/eco_top_slew_pins.txt,slow)
+	$(call run_stage,rse_top,flow/eco_top.tcl,$(BUILD)/rse_top/7_route.odb,$(BUILD)/rse_top/8_eco_top.odb,fast)
 
-# The top's last hold round, after the swap round: a buffer in front of each
-# endpoint still at its hold limit at the fast corner (flow/eco_hold.tcl).
-# The partitions' final stage reads the swap round's database.
+# Flat hold list for the top's last hold round: the swap round's netlist and
+# parasitics with the partitions' final ones, timed flat in every mode
+# (scripts/flat_timing.py --hold-pins)
+FLAT_HOLD_TARGET := 2.0
+FLAT_HOLD_DIR := $(BUILD)/rse_top/flat_hold
+$(BUILD)/rse_top/stamps/flat_hold.sha: flow/flat_netlist.tcl scripts/flat_timing.py scripts/flat_timing.tcl scripts/flat_hold_pins.tcl $(SDC_rse_top) $(BUILD)/rse_top/8_eco.odb $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/9_final.v $(BUILD)/$(p)/9_final_slow.spef $(BUILD)/$(p)/9_final_fast.spef) FORCE
+	$(hash_inputs)
+$(BUILD)/rse_top/flat_hold_pins.tsv: $(BUILD)/rse_top/stamps/flat_hold.sha
+	rm -rf $(FLAT_HOLD_DIR)
+	mkdir -p $(FLAT_HOLD_DIR)/rse_top/layout
+	$(call run_stage,rse_top,flow/flat_netlist.tcl,$(BUILD)/rse_top/8_eco.odb,$(FLAT_HOLD_DIR)/rse_top/layout/final.v,)
+	for p in $(PARTITIONS); do \
+	  mkdir -p $(FLAT_HOLD_DIR)/$$p/layout $(FLAT_HOLD_DIR)/$$p/parasitics; \
+	  ln -s $(abspath $(BUILD))/$$p/9_final.v $(FLAT_HOLD_DIR)/$$p/layout/final.v; \
+	  ln -s $(abspath $(BUILD))/$$p/9_final_slow.spef $(FLAT_HOLD_DIR)/$$p/parasitics/SS.spef; \
+	  ln -s $(abspath $(BUILD))/$$p/9_final_fast.spef $(FLAT_HOLD_DIR)/$$p/parasitics/FF.spef; \
+	done
+	$(PYTHON) scripts/flat_timing.py $(foreach level,$(LEVELS),--out $(level)=$(FLAT_HOLD_DIR)/$(level)) \
+	  --reports $(FLAT_HOLD_DIR)/reports --jobs 3 --hold-target $(FLAT_HOLD_TARGET) --hold-pins $@
+
+# The top's last hold round, after the swap round: buffers in front of each
+# endpoint still at its hold limit at the fast corner and of each top-side
+# pin on the flat list (flow/eco_hold.tcl). The partitions' final stage
+# reads the swap round's database.
 FINISH_INPUT_rse_lane := 8_eco
 FINISH_INPUT_rse_capture := 8_eco
 FINISH_INPUT_rse_top := 8_eco_hold
-$(BUILD)/rse_top/stamps/eco_hold.sha: flow/setup.tcl flow/eco_hold.tcl flow/eco_common.tcl $(BUILD)/rse_top/8_eco.odb $(BUILD)/rse_top/eco_top.spef $(SDC_rse_top) FORCE
+$(BUILD)/rse_top/stamps/eco_hold.sha: flow/setup.tcl flow/eco_hold.tcl flow/eco_common.tcl flow/eco_lock.tcl $(BUILD)/rse_top/8_eco.odb $(BUILD)/rse_top/eco_top.spef $(BUILD)/rse_top/flat_hold_pins.tsv $(SDC_rse_top) FORCE
 	$(hash_inputs)
 $(BUILD)/rse_top/8_eco_hold.odb: $(BUILD)/rse_top/stamps/eco_hold.sha
 	$(call run_stage,rse_top,flow/eco_hold.tcl,$(BUILD)/rse_top/8_eco.odb,$@,fast)
@@ -156,12 +164,6 @@ $(BUILD)/$(1)/stamps/route.sha: flow/setup.tcl flow/route.tcl $(if $(filter rse_
 $(BUILD)/$(1)/7_route.odb $(BUILD)/$(1)/reports/route_drc.rpt &: $(BUILD)/$(1)/stamps/route.sha
 	$$(call run_stage,$(1),flow/route.tcl,$(BUILD)/$(1)/6_cts.odb,$$@,$$(or $$(ROUTE_CORNERS_$(1)),$$(SETUP_CORNERS_$(1))))
 
-$(BUILD)/$(1)/stamps/eco.sha: flow/setup.tcl flow/eco.tcl flow/eco_common.tcl flow/clock_pins.tcl $(BUILD)/$(1)/7_route.odb $(BUILD)/$(1)/reports/route_drc.rpt $$(SDC_$(1)) $(if $(filter rse_top,$(1)),$(BUILD)/$(1)/stamps/top_eco.var) FORCE
-	$$(hash_inputs)
-$(BUILD)/$(1)/8_eco_repair.odb: $(BUILD)/$(1)/stamps/eco.sha
-	rm -f $(BUILD)/$(1)/eco.spef
-	$$(call run_stage,$(1),flow/eco.tcl,$(BUILD)/$(1)/7_route.odb,$$@,$$(or $$(ECO_CORNERS_$(1)),$$(SETUP_CORNERS_$(1))))
-
 # Second ECO round: threshold-voltage swaps, with no new cells or wires. At
 # the top it follows the fast-corner repair below.
 $(BUILD)/$(1)/stamps/eco_swap.sha: flow/setup.tcl flow/eco_swap.tcl $(BUILD)/$(1)/$(SWAP_INPUT_$(1)).odb $$(SDC_$(1)) FORCE
@@ -176,6 +178,16 @@ eco-$(1): $(BUILD)/$(1)/8_eco.odb
 .PHONY: scan-$(1) cts-$(1) route-$(1) eco-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The partitions' timing repair on the routed database
+define partition_eco_rules
+$(BUILD)/$(1)/stamps/eco.sha: flow/setup.tcl flow/eco.tcl flow/eco_common.tcl flow/clock_pins.tcl $(BUILD)/$(1)/7_route.odb $(BUILD)/$(1)/reports/route_drc.rpt $$(SDC_$(1)) FORCE
+	$$(hash_inputs)
+$(BUILD)/$(1)/8_eco_repair.odb: $(BUILD)/$(1)/stamps/eco.sha
+	rm -f $(BUILD)/$(1)/eco.spef
+	$$(call run_stage,$(1),flow/eco.tcl,$(BUILD)/$(1)/7_route.odb,$$@,$$(SETUP_CORNERS_$(1)))
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call partition_eco_rules,$(level))))
 
 synth: $(foreach level,$(LEVELS),synth-$(level))
 floorplan: $(foreach level,$(LEVELS),floorplan-$(level))

@@ -24,10 +24,23 @@
 # about 40. The wires are the last ECO's, so its extracted parasitics serve
 # for every net that this round does not touch.
 #
+# The sign-off reads each partition through its timing view, but flat
+# timing across both levels, on the partitions' final netlists and their
+# own parasitics, is what the engine must meet. On top-21 the two differed
+# by up to 13 ps at FF on the capture's outputs (views +1.0 ps, flat
+# -12.0 ps). So this round also takes the flat sessions' list of top-side
+# pins under the flat target (scripts/flat_timing.py --hold-pins): the
+# nearest load on the top's side of each missing endpoint, which is the
+# endpoint itself or the input pin of the partition that captures. Each
+# such pin gets as many buffers as its flat miss needs, at the smallest
+# delay that one buffer gives there, where its flat setup slack at SS
+# leaves room for them.
+#
 # With nothing to mend, the database passes through.
 
 source flow/setup.tcl
 source flow/eco_common.tcl
+source flow/eco_lock.tcl
 
 if {$level ne "rse_top" || $corners ne "fast"} {
   error "flow/eco_hold.tcl runs at the top with the fast corner alone"
@@ -81,12 +94,10 @@ puts "ECO hold: [dict size $endpoints] endpoints under $hold_margin ps of hold s
 
 set buffer_master [[ord::get_db] findMaster $buffer_master_name]
 set dbu [$block getDbUnitsPerMicron]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set before [cell_states $block]
+
 # Endpoints that take a buffer
-set chosen {}
+set chosen [dict create]
 dict for {name slack} $endpoints {
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
@@ -98,60 +109,105 @@ dict for {name slack} $endpoints {
     puts [format "ECO hold: %s (hold %.1f ps) has %.1f ps of setup slack at the fast corner; left" $name $slack $setup_slack]
     continue
   }
-  lappend chosen $name $slack $setup_slack
+  dict set chosen $name [list 1 [format "hold %.1f ps, setup %s ps at the fast corner" $slack \
+    [expr {$setup_slack eq "INF" ? "unconstrained" : [format %.1f $setup_slack]}]]]
 }
+
+# Flat misses
+# One BUFx2 at FF gives 10.4 ps into a flip-flop's D pin with an ideal input
+# slew, so we count 8 ps a buffer, which errs towards one buffer too many.
+# At SS a buffer and its wire take about 40 ps of setup slack, and we keep
+# 10 ps beyond that. The flat target is the list's own (2 ps): the routes of
+# the new nets and of their neighbours move the flat slack by about 1 ps.
+set flat_list $build_dir/flat_hold_pins.tsv
+set channel [open $flat_list]
+set lines [split [string trimright [read $channel] "\n"] "\n"]
+close $channel
+if {[lindex $lines end] ne "# end" || ![regexp {target ([0-9.]+) ps at FF} [lindex $lines 0] -> flat_target]} {
+  error "$flat_list is incomplete"
+}
+set flat_delay 8.0
+set flat_setup_cost 40.0
+set flat_setup_reserve 10.0
+set flat_pins 0
+set flat_buffers 0
+set flat_left 0
+foreach line $lines {
+  if {[string match "#*" $line]} {
+    continue
+  }
+  lassign [split $line "\t"] name hold setup endpoint
+  if {![string is double -strict $hold] || ![string is double -strict $setup] && $setup ne "inf"} {
+    error "unread line in $flat_list: $line"
+  }
+  if {[get_pins -quiet $name] eq ""} {
+    error "flat hold pin $name is not in the database"
+  }
+  set count [expr {int(ceil(($flat_target - $hold) / $flat_delay))}]
+  if {$setup ne "inf"} {
+    set room [expr {int(floor(($setup - $flat_setup_reserve) / $flat_setup_cost))}]
+    if {$room < $count} {
+      puts [format "ECO hold: %s (flat hold %.1f ps) has room at SS for %d of %d buffers" $name $hold [expr {max($room, 0)}] $count]
+      set count [expr {max($room, 0)}]
+    }
+  }
+  if {$count == 0} {
+    incr flat_left
+    continue
+  }
+  if {[dict exists $chosen $name] && [lindex [dict get $chosen $name] 0] >= $count} {
+    continue
+  }
+  dict set chosen $name [list $count [format "flat hold %.1f ps, setup %s ps at SS, worst at %s" $hold $setup $endpoint]]
+  incr flat_pins
+}
+puts "ECO hold: $flat_pins pins from the flat list, $flat_left left without setup room"
 
 set touched [dict create]
 set added 0
-if {[llength $chosen] > 0} {
+if {[dict size $chosen] > 0} {
   # Only the new buffers move: every other placed cell is locked around the
   # legalization. The incremental global routing starts before the first
   # new net, so that it routes the new nets too: top-21's first run of this
   # round started it after the buffers were in, and sign-off found each of
   # their 35 output nets without a wire.
-  set locked_here {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked_here [$inst getName]
-    }
-  }
+  set locked_here [lock_placed_cells $block]
   global_route -start_incremental
-  foreach {name slack setup_slack} $chosen {
-    # The database keeps a bus bit's brackets escaped
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    if {$iterm eq "NULL" || $iterm eq ""} {
-      error "$name is not found in the database"
+  dict for {name entry} $chosen {
+    lassign $entry count reason
+    for {set step 0} {$step < $count} {incr step} {
+      # The database keeps a bus bit's brackets escaped
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      if {$iterm eq "NULL" || $iterm eq ""} {
+        error "$name is not found in the database"
+      }
+      set net [$iterm getNet]
+      set buffer [odb::dbInst_create $block $buffer_master holdeco_$added]
+      set new_net [odb::dbNet_create $block holdeco_${added}_net]
+      $iterm disconnect
+      $iterm connect $new_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      # Beside the driving cell, so that the new net takes the old one's way; a
+      # partition's pins line its edge, tw_word on every M4 track (top-14 and
+      # top-19 kept router markers there). Beside the load where a partition
+      # drives the net.
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+        lassign [$driver getAvgXY] found x y
+      } else {
+        lassign [$iterm getAvgXY] found x y
+      }
+      $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      dict set touched [$net getName] $net
+      dict set touched [$new_net getName] $new_net
+      puts "ECO hold: holdeco_$added before $name ([expr {$step + 1}] of $count; $reason)"
+      incr added
     }
-    set net [$iterm getNet]
-    set buffer [odb::dbInst_create $block $buffer_master holdeco_$added]
-    set new_net [odb::dbNet_create $block holdeco_${added}_net]
-    $iterm disconnect
-    $iterm connect $new_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $new_net
-    # Beside the driving cell, so that the new net takes the old one's way; a
-    # partition's pins line its edge, tw_word on every M4 track (top-14 and
-    # top-19 kept router markers there). Beside the load where a partition
-    # drives the net.
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
-      lassign [$driver getAvgXY] found x y
-    } else {
-      lassign [$iterm getAvgXY] found x y
-    }
-    $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    dict set touched [$net getName] $net
-    dict set touched [$new_net getName] $new_net
-    puts [format "ECO hold: holdeco_%d before %s (hold %.1f ps, setup %s ps at the fast corner)" $added $name $slack \
-      [expr {$setup_slack eq "INF" ? "unconstrained" : [format %.1f $setup_slack]}]]
-    incr added
   }
   detailed_placement
-  foreach name $locked_here {
-    [$block findInst $name] setPlacementStatus PLACED
-  }
+  unlock_cells $block $locked_here
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match holdeco_* $name] || ![dict exists $before $name]} {

@@ -27,6 +27,7 @@
 source flow/setup.tcl
 source flow/port_clock.tcl
 source flow/eco_common.tcl
+source flow/eco_lock.tcl
 
 # Two sessions: CORNERS="slow" lists the load pins over their slew limit,
 # where slews are longest; CORNERS="fast" mends them and repairs hold.
@@ -195,17 +196,8 @@ set hold_slack [sta::worst_slack_cmd min]
 puts [format "ECO top: worst hold %.1f ps on the paths repaired here before" [expr {1e12 * $hold_slack}]]
 
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set locked_here {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked_here [$inst getName]
-  }
-}
+set before [cell_states $block]
+set locked_here [lock_placed_cells $block]
 global_route -start_incremental
 
 # A buffer halfway along the channel path from the driver to each load pin
@@ -301,12 +293,7 @@ if {[catch {repair_timing -hold -hold_margin 5 -repair_tns 100 -max_buffer_perce
 }
 release_resized_overlaps $block $before $locked_here
 detailed_placement
-foreach name $locked_here {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+unlock_cells $block $locked_here
 
 # Wires of every net whose pins changed are redrawn
 foreach inst [$block getInsts] {
