@@ -17,6 +17,8 @@ STOP_AFTER ?=
 YOSYS ?= yosys
 OPENROAD ?= openroad
 PYTHON ?= python3
+# Wall time and peak memory of each layout session, beside its log
+TIME ?= /usr/bin/time
 CHECK_SETUP ?= stop
 SIGNOFF ?= signoff
 export FLOW_HOME ?= /opt/orfs/flow
@@ -39,6 +41,9 @@ NETLIST_rse_top ?= $(BUILD)/rse_top/synth/1_synth.v
 # The top places the partitions from their abstracts
 VIEWS := $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef $(BUILD)/$(p)/views/$(p)_slow.lib $(BUILD)/$(p)/views/$(p)_typical.lib $(BUILD)/$(p)/views/$(p)_fast.lib)
 
+# Hand-off files built from every level
+CHAIN_MAP := $(BUILD)/handoff/scan_chains.json
+
 .PHONY: all synth floorplan pdn place route eco views ci ci-flow ci-early ci-bench check-floorplan clean-layout FORCE
 all: place
 
@@ -54,7 +59,7 @@ endef
 define run_stage
 @mkdir -p $(BUILD)/$(1)/logs
 CHECK_SETUP=$(CHECK_SETUP) STOP_AFTER=$(STOP_AFTER) LEVEL=$(1) INPUT=$(3) OUTPUT=$(4) SDC_FILES="$(SDC_$(1))" CORNERS="$(5)" \
-  $(OPENROAD) -threads $(or $(THREADS_$(1)),$(THREADS)) -no_splash -exit -log $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log $(2)
+  $(TIME) -f "%e s %M KiB" -o $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).time $(OPENROAD) -threads $(or $(THREADS_$(1)),$(THREADS)) -no_splash -exit -log $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log $(2)
 @! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(BUILD)/$(1)/logs/$(notdir $(basename $(4))).log \
   || { echo "Constraints name objects that do not exist"; false; }
 endef
@@ -249,7 +254,7 @@ endef
 $(foreach level,$(LEVELS),$(foreach mode,func mbist shift,$(eval $(call handoff_rules,$(level),$(mode)))))
 
 # Everything that goes to chip integration
-handoff: $(foreach level,$(LEVELS),handoff-$(level)) $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_typical.lib $(BUILD)/$(p)/views/$(p)_fast.lib)
+handoff: $(foreach level,$(LEVELS),handoff-$(level)) $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_typical.lib $(BUILD)/$(p)/views/$(p)_fast.lib) $(CHAIN_MAP)
 .PHONY: handoff
 
 # Continuous integration
@@ -314,8 +319,15 @@ sim: sim-scan sim-four-state sim-latency
 
 sim-scan: sim-scan-rse_top
 
-$(foreach level,$(LEVELS),sim-scan-$(level)):
-	$(PYTHON) scripts/scan_shift.py $(patsubst sim-scan-%,%,$@) --flow-build $(BUILD) --build $(BUILD)/sim/scan/$(patsubst sim-scan-%,%,$@)
+# Chain map for the test team, traced in every level's final netlist. The
+# scan shift simulation takes its chains from it.
+$(CHAIN_MAP): scripts/chain_map.py scripts/scan_shift.py rtl/common/rse_pkg.sv $(SDC_rse_top) $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.v $(BUILD)/$(level)/5_scan_chains.json)
+	$(PYTHON) scripts/chain_map.py --flow-build $(BUILD) --out $@
+chain-map: $(CHAIN_MAP)
+.PHONY: chain-map
+
+$(foreach level,$(LEVELS),sim-scan-$(level)): $(CHAIN_MAP)
+	$(PYTHON) scripts/scan_shift.py $(patsubst sim-scan-%,%,$@) --flow-build $(BUILD) --chain-map $(CHAIN_MAP) --build $(BUILD)/sim/scan/$(patsubst sim-scan-%,%,$@)
 
 sim-four-state:
 	scripts/four_state.sh $(BUILD)/sim/four_state

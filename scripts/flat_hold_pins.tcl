@@ -30,7 +30,7 @@ foreach {instance module} $instances {
 }
 
 proc top_level_load {pin} {
-  if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+  if {[get_property $pin is_port] || [get_property $pin is_hierarchical] || [get_property $pin direction] ne "input"} {
     return 0
   }
   return [expr {[string first / [get_full_name [$pin instance]]] < 0}]

@@ -3,6 +3,7 @@
 
 import argparse
 import gzip
+import hashlib
 import json
 import os
 import random
@@ -15,9 +16,7 @@ ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 LIBERTY = FLOW_HOME / "platforms/asap7/lib/NLDM"
 PARTITIONS = ["rse_lane", "rse_capture"]
-LANES = 4
 COMPARED_BITS = 64
-SHIFT_PERIOD_NS = 10.0
 MACRO_MODELS = ["tb/rse_fault_pkg.sv", "tb/models/fakeram_256x64.sv",
                 "tb/models/fakeram7_64x256.sv", "tb/models/fakeram7_64x28.sv"]
 
@@ -100,7 +99,7 @@ def run(command, log, seconds, cwd=None):
         raise ScanError(f"{command[0]} failed, see {log}\n" + "\n".join(tail))
 
 
-# Netlists and chain maps
+# Netlists and the chain map
 
 def netlist_from_odb(level, odb, build):
     netlist = build / f"netlists/{level}.v"
@@ -119,54 +118,56 @@ def netlist_from_odb(level, odb, build):
     return netlist
 
 
-def read_map(level, path, expected):
+def read_chain_map(path, level, constants, netlists, written):
+    """Chains as seen at the ports of the simulated level, from the hand-off chain map"""
     if not Path(path).exists():
-        raise ScanError(f"{level}: chain map {path} not found")
+        raise ScanError(f"chain map {path} not found")
     data = json.loads(Path(path).read_text())
-    if data.get("level") != level:
-        raise ScanError(f"{path}: level is {data.get('level')!r}, not {level}")
+    if data.get("generator") != "scripts/chain_map.py" or data.get("design") != "rse_top":
+        raise ScanError(f"{path}: not a chain map of rse_top from scripts/chain_map.py")
+
+    # The map must be the one traced in the netlists simulated here
+    sources = {source["level"]: source for source in data["sources"]}
+    for name, netlist in netlists.items():
+        if name not in sources:
+            raise ScanError(f"{path}: no {name} netlist among the map's sources")
+        if name in written:
+            print(f"note: the {name} netlist was written from {written[name]}, so it is not compared with "
+                  f"the map's source {sources[name]['netlist']}")
+        elif hashlib.sha256(Path(netlist).read_bytes()).hexdigest() != sources[name]["netlist_sha256"]:
+            raise ScanError(f"{name}: {netlist} is not the netlist that the chain map was traced in "
+                            f"({sources[name]['netlist']})")
+
+    if level == "rse_top":
+        entries = [dict(chain, name=f"{chain['instance'] or level}:{(chain['partition_chain'] or chain)['index']}")
+                   for chain in data["chains"]]
+        expected = constants["CHAINS"]
+    else:
+        instances = [chain["instance"] for chain in data["chains"] if chain["level"] == level]
+        if not instances:
+            raise ScanError(f"{path}: no chain of {level}")
+        entries = [dict(chain, **chain["partition_chain"], name=f"{level}:{chain['partition_chain']['index']}")
+                   for chain in data["chains"] if chain["instance"] == instances[0]]
+        expected = constants[{"rse_lane": "LANE_CHAINS", "rse_capture": "CAPTURE_CHAINS"}[level]]
+
     chains = []
-    for chain in data["chains"]:
+    for chain in entries:
         scan_in = re.fullmatch(r"scan_in\[(\d+)\]", chain["scan_in"])
         scan_out = re.fullmatch(r"scan_out\[(\d+)\]", chain["scan_out"])
         if not scan_in or not scan_out:
-            raise ScanError(f"{path}: chain {chain.get('index')} has ports {chain['scan_in']}, {chain['scan_out']}")
+            raise ScanError(f"{path}: chain {chain['name']} has ports {chain['scan_in']}, {chain['scan_out']}")
         length = int(chain["length"])
-        if length < 1 or len(chain.get("flops", [])) not in (0, length):
-            raise ScanError(f"{path}: chain {chain['index']} has length {length} and {len(chain['flops'])} flops")
-        chains.append({"name": f"{level}:{chain['index']}", "scan_in": int(scan_in[1]),
-                       "scan_out": int(scan_out[1]), "length": length, "inversions": int(chain["inversions"])})
+        if length < 1 or len(chain["flops"]) != length:
+            raise ScanError(f"{path}: chain {chain['name']} has length {length} and {len(chain['flops'])} flops")
+        chains.append({"name": chain["name"], "scan_in": int(scan_in[1]), "scan_out": int(scan_out[1]),
+                       "length": length, "inversions": int(chain["inversions"])})
     if len(chains) != expected:
-        raise ScanError(f"{path}: {len(chains)} chains, the package gives {expected}")
-    return chains
+        raise ScanError(f"{path}: {len(chains)} chains of {level}, the package gives {expected}")
 
-
-def engine_chains(level, maps, constants):
-    """Chains as seen at the ports of the simulated level."""
-    if level != "rse_top":
-        key = {"rse_lane": "LANE_CHAINS", "rse_capture": "CAPTURE_CHAINS"}[level]
-        return read_map(level, maps[level], constants[key])
-
-    if not Path(maps["rse_top"]).exists():
-        raise ScanError(f"rse_top: chain map {maps['rse_top']} not found")
-    top = json.loads(Path(maps["rse_top"]).read_text())
-
-    # A top map that lists every chain is taken as it stands. Otherwise the
-    # partition chains are added at their bases in the top's scan ports.
-    if len(top["chains"]) == constants["CHAINS"]:
-        return read_map("rse_top", maps["rse_top"], constants["CHAINS"])
-    chains = read_map("rse_top", maps["rse_top"], constants["TOP_CHAINS"])
-    bases = [("rse_capture", constants["CAPTURE_CHAIN_BASE"], constants["CAPTURE_CHAINS"], "u_capture")]
-    bases += [("rse_lane", constants["LANE_CHAIN_BASE"] + lane * constants["LANE_CHAINS"], constants["LANE_CHAINS"],
-               f"u_lane{lane}") for lane in range(LANES)]
-    for partition, base, count, instance in bases:
-        for chain in read_map(partition, maps[partition], count):
-            chain = dict(chain, scan_in=chain["scan_in"] + base, scan_out=chain["scan_out"] + base,
-                         name=f"{instance}:{chain['name'].split(':')[1]}")
-            chains.append(chain)
-    if len(chains) != constants["CHAINS"]:
-        raise ScanError(f"rse_top: {len(chains)} chains from the maps, the package gives {constants['CHAINS']}")
-    return chains
+    held = {pin["port"]: pin["simulated"] for pin in data["shift_mode"]["pins"]}
+    if any(value not in ("0", "1") for value in held.values()):
+        raise ScanError(f"{path}: shift-mode pins {held} are not all held at 0 or 1")
+    return chains, held, float(data["shift_mode"]["scan_clk"]["period_ns"])
 
 
 def module_ports(netlist, module):
@@ -207,26 +208,27 @@ def physical_cells(netlists, defined):
 
 # Simulation
 
-def simulate(level, netlists, chains, build, seed, ports):
+def simulate(level, netlists, chains, held, period_ns, build, seed, ports):
     clock = "scan_clk" if level == "rse_top" else "clk"
     width = ports["scan_in"][1]
     if ports.get("scan_out", ("", 0))[1] != width:
         raise ScanError(f"{level}: scan_in and scan_out widths differ")
     if sorted(chain["scan_in"] for chain in chains) != list(range(width)):
-        raise ScanError(f"{level}: the maps' chains do not cover scan_in[{width - 1}:0] exactly once")
+        raise ScanError(f"{level}: the map's chains do not cover scan_in[{width - 1}:0] exactly once")
     if sorted(chain["scan_out"] for chain in chains) != list(range(width)):
-        raise ScanError(f"{level}: the maps' chains do not cover scan_out[{width - 1}:0] exactly once")
+        raise ScanError(f"{level}: the map's chains do not cover scan_out[{width - 1}:0] exactly once")
     for name in [clock, "test_mode", "scan_en"]:
         if ports.get(name, ("",))[0] != "input":
             raise ScanError(f"{level}: no input port {name}")
 
-    # Connections: shift mode held, every other input at 0
+    # Connections: the map's shift-mode pins held, every other input at 0
     connections = []
     for name, (direction, size) in ports.items():
-        value = {clock: "clock", "test_mode": "1'b1", "scan_en": "1'b1",
-                 "scan_in": "scan_in", "scan_out": "scan_out"}.get(name)
-        if value is None:
-            value = f"{size}'b0" if direction == "input" else ""
+        value = {clock: "clock", "scan_in": "scan_in", "scan_out": "scan_out"}.get(name)
+        if value is None and direction == "input":
+            value = f"{size}'b{held.get(name, '0')}"
+        elif value is None:
+            value = ""
         connections.append(f"    .{name}({value})")
     work = build / level
     work.mkdir(parents=True, exist_ok=True)
@@ -250,7 +252,7 @@ def simulate(level, netlists, chains, build, seed, ports):
     sources += [str(path) for path in netlists] + [str(ROOT / "tb/scan/scan_shift_tb.sv")]
     run(["iverilog", "-g2012", "-o", str(work / "scan_shift.vvp"), "-s", "scan_shift_tb", "-I", str(work),
          f"-Pscan_shift_tb.WIDTH={width}", f"-Pscan_shift_tb.CYCLES={cycles}",
-         f"-Pscan_shift_tb.PERIOD_NS={SHIFT_PERIOD_NS}"] + sources, work / "compile.log", 1200)
+         f"-Pscan_shift_tb.PERIOD_NS={period_ns}"] + sources, work / "compile.log", 1200)
     record = work / "record.txt"
     if record.exists():
         record.unlink()
@@ -302,7 +304,8 @@ def main():
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=FILE")
     parser.add_argument("--odb", action="append", default=[], metavar="LEVEL=FILE",
                         help="write the level's netlist from this database")
-    parser.add_argument("--map", action="append", default=[], metavar="LEVEL=FILE")
+    parser.add_argument("--chain-map", help="hand-off chain map from scripts/chain_map.py "
+                                            "(default: FLOW_BUILD/handoff/scan_chains.json)")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
@@ -310,27 +313,29 @@ def main():
     flow_build = ROOT / arguments.flow_build
     levels = [arguments.level] + (PARTITIONS if arguments.level == "rse_top" else [])
     netlists = {level: flow_build / level / "9_final.v" for level in levels}
-    maps = {level: flow_build / level / "5_scan_chains.json" for level in levels}
-    for option, table in [(arguments.netlist, netlists), (arguments.map, maps)]:
-        for entry in option:
-            level, _, path = entry.partition("=")
-            if level not in levels:
-                parser.error(f"{entry}: {level} is not simulated here")
-            table[level] = Path(path).resolve()
+    chain_map = ROOT / arguments.chain_map if arguments.chain_map else flow_build / "handoff/scan_chains.json"
+    for entry in arguments.netlist:
+        level, _, path = entry.partition("=")
+        if level not in levels:
+            parser.error(f"{entry}: {level} is not simulated here")
+        netlists[level] = Path(path).resolve()
 
     try:
+        written = {}
         for entry in arguments.odb:
             level, _, path = entry.partition("=")
             if level not in levels:
                 parser.error(f"{entry}: {level} is not simulated here")
             netlists[level] = netlist_from_odb(level, Path(path).resolve(), build)
+            written[level] = path
         for level, path in netlists.items():
             if not Path(path).exists():
                 raise ScanError(f"{level}: netlist {path} not found")
         constants = package_constants()
-        chains = engine_chains(arguments.level, maps, constants)
+        chains, held, period_ns = read_chain_map(chain_map, arguments.level, constants, netlists, written)
         ports = module_ports(netlists[arguments.level], arguments.level)
-        pattern, outputs = simulate(arguments.level, list(netlists.values()), chains, build, arguments.seed, ports)
+        pattern, outputs = simulate(arguments.level, list(netlists.values()), chains, held, period_ns, build,
+                                    arguments.seed, ports)
     except (ScanError, OSError, KeyError, ValueError) as error:
         print(f"SCAN FAIL {error}")
         return 1
@@ -341,7 +346,7 @@ def main():
         failed += not passed
         print(f"{'PASS' if passed else 'FAIL'} scan_in[{chain['scan_in']}] -> scan_out[{chain['scan_out']}] "
               f"{chain['name']}: {detail}")
-    print(f"checked {len(chains)} chains of {len(chains)} in the maps, {failed} failed, "
+    print(f"checked {len(chains)} chains of {len(chains)} in the chain map, {failed} failed, "
           f"{len(outputs)} shift cycles")
     print("SCAN PASS" if failed == 0 else "SCAN FAIL")
     return 1 if failed else 0
