@@ -297,13 +297,19 @@ signoff: handoff views
 	exit $$status
 
 # Own timing and target checks: flat timing across both levels from the
-# sign-off runs' netlists and parasitics, with the SRAM path margin, and the
-# SLVT share, utilization and cell count of each final database
+# sign-off runs' netlists and parasitics, with the SRAM path margin, the
+# SLVT share and cell count of each final database, and the utilization of
+# each placed one
 SIGNOFF_OUT ?= $(BUILD)/signoff
-.PHONY: check-targets flat-timing flat-timing-estimate
-check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.odb)
+.PHONY: check-targets cell-breakdown flat-timing flat-timing-estimate
+check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.odb $(BUILD)/$(level)/9_final.odb)
 	status=0; for level in $(LEVELS); do \
-	  $(OPENROAD) -threads 1 -no_splash -exit -python scripts/check_targets.py $$level $(BUILD)/$$level/9_final.odb || status=1; \
+	  $(OPENROAD) -threads 1 -no_splash -exit -python scripts/check_targets.py $$level $(BUILD)/$$level/4_place.odb $(BUILD)/$$level/9_final.odb || status=1; \
+	done; exit $$status
+
+cell-breakdown: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_final.odb)
+	status=0; for level in $(LEVELS); do \
+	  $(OPENROAD) -threads 1 -no_splash -exit -python scripts/cell_breakdown.py $$level $(BUILD)/$$level/9_final.odb $(BUILD)/$$level/synth/1_synth.v || status=1; \
 	done; exit $$status
 
 flat-timing:

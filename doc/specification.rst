@@ -539,8 +539,16 @@ Capture    241.542 x 120.150    23,685           52.6%               see runs
 Top        707.292 x 143.640    see runs         channels only       channels only
 =========  ===================  ===============  ==================  ==================
 
-The strip is 4.92:1. The final utilization includes the clock tree and the
-hold and repair buffers added after placement.
+The strip is 4.92:1.
+
+The floorplan aims each outline at its target with the cell area expected at
+placement, so the utilization target is a placement figure. It is the area of
+the placed standard cells, taps and macros over the core area, taken on the
+database of the placement stage, where the cells are also counted as placed.
+It must lie within one point of the target, 54% for the lane and 52% for the
+capture. The final utilization adds the scan stitch, the clock tree and the
+hold and repair buffers. It is recorded beside the placed figure and is not
+held to the target.
 
 Strip
 ^^^^^

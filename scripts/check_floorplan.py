@@ -13,7 +13,7 @@ import odb
 
 # Targets of the specification
 UTILIZATION_PCT = {"rse_lane": 54.0, "rse_capture": 52.0}
-UTILIZATION_TOLERANCE_PCT = 3.0
+UTILIZATION_TOLERANCE_PCT = 1.0
 TOP_LAYER = {"rse_lane": "M6", "rse_capture": "M6", "rse_top": "M7"}
 SUPPLY_LAYER = {"rse_lane": "M6", "rse_capture": "M6", "rse_top": "M9"}
 MAX_CHAIN_FLOPS = 640
@@ -272,9 +272,16 @@ def main():
             continue
         area += master.getWidth() * master.getHeight()
     utilization = 100.0 * area / core.area()
-    print(f"utilization_pct {utilization:.2f}")
-    if level in UTILIZATION_PCT and abs(utilization - UTILIZATION_PCT[level]) > UTILIZATION_TOLERANCE_PCT:
-        miss(f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE_PCT} of {UTILIZATION_PCT[level]}%")
+
+    # The target is a placement figure, so it holds before the clock tree
+    # only. Later databases report theirs as information.
+    tree_built = any(inst.getName().startswith("clkbuf_") for inst in insts)
+    if tree_built:
+        print(f"utilization_pct {utilization:.2f} (after the clock tree, not held to the target)")
+    else:
+        print(f"utilization_pct {utilization:.2f}")
+        if level in UTILIZATION_PCT and abs(utilization - UTILIZATION_PCT[level]) > UTILIZATION_TOLERANCE_PCT:
+            miss(f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE_PCT} of {UTILIZATION_PCT[level]}%")
 
     # Macros: inside the core, on the grid, apart, with their keep-outs clear
     keep_x, keep_y = (int(round(value * dbu)) for value in KEEP_OUT_UM[level])

@@ -1,23 +1,25 @@
-"""Holds a level's database to the SLVT, utilization and macro targets.
+"""Holds a level's placed and final databases to the SLVT, utilization and macro targets.
 
-Run inside OpenROAD: openroad -no_splash -exit -python scripts/check_targets.py LEVEL DATABASE
+Run inside OpenROAD: openroad -threads 1 -no_splash -exit -python scripts/check_targets.py LEVEL PLACED FINAL
 """
 
 import collections
-import os
 import sys
 
-import odb
+from cell_breakdown import kind_of, read_block
 
 # Targets of the specification
 MAX_SLVT_PCT = 35.0
 UTILIZATION_PCT = {"rse_lane": 54.0, "rse_capture": 52.0}
 
-# The outlines were sized for these figures with 15% of cell growth through
-# the tree and repair, itself an estimate (about 4 points in the lane). We
-# accept 3 points either side, the band that the floorplan check also uses,
-# so a level that passes at placement is held to the same figure at the end.
-UTILIZATION_TOLERANCE_PCT = 3.0
+# Utilization is a placement figure, held on the placement stage's database,
+# where the cells are counted as placed. The scan stitch, tree, hold and
+# repair buffers after it only add to the final figure, which is printed
+# beside it and held to nothing.
+UTILIZATION_TOLERANCE_PCT = 1.0
+
+# Cells that only the tree stage and later ones put in
+AFTER_PLACEMENT = {"clock tree", "hold buffers", "fill and decap"}
 
 # Macros as placed in each level
 MACROS = {
@@ -43,26 +45,7 @@ def miss(text):
     print("MISS " + text)
 
 
-def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in MACROS:
-        print("usage: check_targets.py rse_lane|rse_capture|rse_top DATABASE")
-        sys.exit(2)
-    level, path = sys.argv[1], sys.argv[2]
-    if not os.path.isfile(path):
-        print(f"MISS no database {path}")
-        sys.exit(1)
-    db = odb.dbDatabase.create()
-    if odb.read_db(db, path) is None or db.getChip() is None:
-        print(f"MISS cannot read {path}")
-        sys.exit(1)
-    block = db.getChip().getBlock()
-    dbu = block.getDbUnitsPerMicron()
-    core = block.getCoreArea()
-    if core.area() == 0:
-        miss("the core area is zero")
-        sys.exit(1)
-
-    # Sort the instances
+def sort_instances(block):
     cells = []
     taps = []
     fill = []
@@ -77,12 +60,65 @@ def main():
             fill.append(inst)
         else:
             cells.append(inst)
-    print(f"level {level} database {path}")
+    return cells, taps, fill, macros
+
+
+# Cells, taps and macros over the core
+def utilization(block, cells, taps, macros, label):
+    dbu = block.getDbUnitsPerMicron()
+
+    def area(insts):
+        return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts) / dbu**2
+
+    core_area = block.getCoreArea().area() / dbu**2
+    used = area(cells) + area(taps) + area(macros)
+    print(f"area_{label}_um2 cells {area(cells):.1f} taps {area(taps):.1f} macros {area(macros):.1f} core {core_area:.1f}")
+    return 100.0 * used / core_area
+
+
+def main():
+    if len(sys.argv) != 4 or sys.argv[1] not in MACROS:
+        print("usage: check_targets.py rse_lane|rse_capture|rse_top PLACED FINAL")
+        sys.exit(2)
+    level, placed_path, path = sys.argv[1:]
+    placed = read_block(placed_path)
+    block = read_block(path)
+    dbu = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    if core.area() == 0:
+        miss("the core area is zero")
+        sys.exit(1)
+    print(f"level {level} placed {placed_path} final {path}")
+
+    # Placed database, before the clock tree
+    def corners(box):
+        return box.xMin(), box.yMin(), box.xMax(), box.yMax()
+
+    if corners(placed.getCoreArea()) != corners(core):
+        miss("the placed and final databases have different cores")
+    late = collections.Counter(kind_of(inst) for inst in placed.getInsts())
+    late = {kind: count for kind, count in late.items() if kind in AFTER_PLACEMENT}
+    if late:
+        miss("the placed database holds cells of the clock tree stage or later ("
+             + ", ".join(f"{count} {kind}" for kind, count in sorted(late.items())) + ")")
+    placed_cells, placed_taps, _, placed_macros = sort_instances(placed)
+    print(f"cells_placed {len(placed_cells)}")
+    placed_utilization = utilization(placed, placed_cells, placed_taps, placed_macros, "placed")
+    print(f"utilization_placed_pct {placed_utilization:.2f}")
+    if level in UTILIZATION_PCT:
+        target = UTILIZATION_PCT[level]
+        if abs(placed_utilization - target) > UTILIZATION_TOLERANCE_PCT:
+            miss(f"placed utilization {placed_utilization:.2f}% is not within "
+                 f"{UTILIZATION_TOLERANCE_PCT} point of {target}%")
+
+    # Final database
+    cells, taps, fill, macros = sort_instances(block)
     print(f"cells {len(cells)} (without {len(taps)} taps and {len(fill)} fill and decap cells)")
 
-    unplaced = [inst.getName() for inst in cells + taps + macros if not inst.isPlaced()]
-    if unplaced:
-        miss(f"{len(unplaced)} instances are not placed, {unplaced[0]} first")
+    for label, insts in (("placed", placed_cells + placed_taps + placed_macros), ("final", cells + taps + macros)):
+        unplaced = [inst.getName() for inst in insts if not inst.isPlaced()]
+        if unplaced:
+            miss(f"{len(unplaced)} instances of the {label} database are not placed, {unplaced[0]} first")
 
     # SLVT share of the counted cells
     flavors = collections.Counter(inst.getMaster().getName().rsplit("_", 1)[-1] for inst in cells)
@@ -101,21 +137,7 @@ def main():
     if dict(found) != MACROS[level]:
         miss(f"macros {dict(found)}, planned {MACROS[level]}")
 
-    # Utilization: cells, taps and macros over the core
-    def area(insts):
-        return sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
-
-    cell_area = area(cells) / dbu**2
-    tap_area = area(taps) / dbu**2
-    macro_area = area(macros) / dbu**2
-    core_area = core.area() / dbu**2
-    utilization = 100.0 * (cell_area + tap_area + macro_area) / core_area
-    print(f"area_um2 cells {cell_area:.1f} taps {tap_area:.1f} macros {macro_area:.1f} core {core_area:.1f}")
-    print(f"utilization_pct {utilization:.2f}")
-    if level in UTILIZATION_PCT:
-        target = UTILIZATION_PCT[level]
-        if abs(utilization - target) > UTILIZATION_TOLERANCE_PCT:
-            miss(f"utilization {utilization:.2f}% is not within {UTILIZATION_TOLERANCE_PCT} points of {target}%")
+    print(f"utilization_final_pct {utilization(block, cells, taps, macros, 'final'):.2f} (not held to the target)")
 
     # Well taps in every row
     taps_by_row = collections.defaultdict(list)
