@@ -209,7 +209,7 @@ ABSTRACT_STAGE ?= 9_final
 define view_rules
 $(BUILD)/$(1)/stamps/views.sha: flow/setup.tcl flow/abstract.tcl $(BUILD)/$(1)/$(ABSTRACT_STAGE).odb $(if $(filter 9_final,$(ABSTRACT_STAGE)),$(BUILD)/$(1)/9_final_slow.spef $(BUILD)/$(1)/9_final_typical.spef $(BUILD)/$(1)/9_final_fast.spef) $$(SDC_$(1)) FORCE
 	$$(hash_inputs)
-$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib $(BUILD)/$(1)/views/$(1)_typical.lib $(BUILD)/$(1)/views/$(1)_fast.lib: private export RSE_MODE := views
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib $(BUILD)/$(1)/views/$(1)_typical.lib $(BUILD)/$(1)/views/$(1)_fast.lib: private export RSE_MODE := $(if $(filter rse_top,$(1)),func,views)
 $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_slow.lib &: $(BUILD)/$(1)/stamps/views.sha
 	@mkdir -p $(BUILD)/$(1)/views
 	$$(call run_stage,$(1),flow/abstract.tcl,$(BUILD)/$(1)/$(ABSTRACT_STAGE).odb,$(BUILD)/$(1)/views/$(1)_slow.lib,slow)
@@ -221,6 +221,12 @@ $(BUILD)/$(1)/views/$(1)_fast.lib: $(BUILD)/$(1)/stamps/views.sha
 	$$(call run_stage,$(1),flow/abstract.tcl,$(BUILD)/$(1)/$(ABSTRACT_STAGE).odb,$$@,fast)
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call view_rules,$(level))))
+
+# The top's abstract is for chip integration only. Its constraints have no
+# views mode, so it is written in the functional one, whose input drivers
+# the timing model counts into every arc from an input.
+$(eval $(call view_rules,rse_top))
+TOP_VIEWS := $(foreach corner,slow typical fast,$(BUILD)/rse_top/views/rse_top_$(corner).lib) $(BUILD)/rse_top/views/rse_top.lef
 
 # Final stage: fill, database, DEF, netlist and parasitics per corner
 define finish_rules
@@ -254,7 +260,7 @@ endef
 $(foreach level,$(LEVELS),$(foreach mode,func mbist shift,$(eval $(call handoff_rules,$(level),$(mode)))))
 
 # Everything that goes to chip integration
-handoff: $(foreach level,$(LEVELS),handoff-$(level)) $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p)_typical.lib $(BUILD)/$(p)/views/$(p)_fast.lib) $(CHAIN_MAP)
+handoff: $(foreach level,$(LEVELS),handoff-$(level)) $(VIEWS) $(TOP_VIEWS) $(CHAIN_MAP)
 .PHONY: handoff
 
 # Continuous integration
