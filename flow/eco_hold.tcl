@@ -117,7 +117,8 @@ dict for {name slack} $endpoints {
 # One BUFx2 at FF gives 10.4 ps into a flip-flop's D pin with an ideal input
 # slew, so we count 8 ps a buffer, which errs towards one buffer too many.
 # At SS a buffer and its wire take about 40 ps of setup slack, and we keep
-# 10 ps beyond that. The flat target is the list's own (2 ps): the routes of
+# 30 ps beyond that, since sign-off reads setup through the partitions'
+# views, which can differ from flat timing by more than a few ps. The flat target is the list's own (2 ps): the routes of
 # the new nets and of their neighbours move the flat slack by about 1 ps.
 set flat_list $build_dir/flat_hold_pins.tsv
 set channel [open $flat_list]
@@ -128,7 +129,7 @@ if {[lindex $lines end] ne "# end" || ![regexp {target ([0-9.]+) ps at FF} [lind
 }
 set flat_delay 8.0
 set flat_setup_cost 40.0
-set flat_setup_reserve 10.0
+set flat_setup_reserve 30.0
 set flat_pins 0
 set flat_buffers 0
 set flat_left 0
