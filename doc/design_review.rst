@@ -6,15 +6,18 @@ cases through it. Each row below is a fault shown with a failing case. The fix
 is part of the Engine specification, the Interface specification or
 Partition interfaces.
 
-The "Covered by" column was checked against the testbench's source and its
-12 runs, which all pass on the RTL. A run is named there only where its
-stimulus reaches the failing case and one of its checks would catch the fault.
-In most rows that check is the comparison of every result beat with the
-reference model. Runs are named by their ``+test`` plusarg, and the two
-random runs by their case (``random1`` and ``random2``). Where a run covers
-part of a row, the cell says which part. A row that the bench should cover but
-does not is marked not covered. Layout and sign-off items are still planned,
-because those runs have not been made.
+The "Covered by" column names the test or run that covers each row. Each
+entry was checked against the testbench's source, the case generator and the
+vectors it wrote, and the logs of the 12 runs on the RTL, which all pass. A
+bench run is named only where its stimulus reaches the failing case and one
+of its checks would catch the fault. In most rows that check is the
+comparison of every result beat with the reference model. Bench runs are
+named by their ``+test`` plusarg, the two random runs by their case
+(``random1`` and ``random2``), and die numbers count from 0 within a case.
+Layout and sign-off items name the sign-off runs of the run records (lane
+l5, capture c7, top top-21) and the item of their reports that was read.
+Where a run covers part of a row, the cell says which part, and what nothing
+covers is marked open.
 
 First review
 ------------
@@ -48,10 +51,11 @@ First review
      - Serious
      - The first run is prefetched during the previous die's last run, or at
        once when the die is granted late.
-     - ``banks`` (a bank-0 record in the first die after reset that only
-       candidate 0 covers), ``resets`` (the first dies after a core reset
-       and after both resets start in bank 0), and dies whose first and
-       last banks differ in ``workload`` and the random runs
+     - ``banks`` (the first die after reset, in which candidate 0 alone
+       covers all 16 one-record banks, bank 0 included), ``resets`` (the
+       first dies after a core reset and after both resets start in bank
+       0), and dies whose first and last banks differ in ``workload`` and
+       the random runs
    * - DR-03
      - Partly empty beats at bank ends let a full die need up to 270 beats,
        and beat 257 wraps onto address 0.
@@ -73,7 +77,9 @@ First review
        set-B macro 5, lane 0 table 1 and lane 3 result 0 at the complementary
        addresses, so every address bit is reported as 0 and as 1),
        ``mbist`` (march length below 6,000 cycles). Every macro that passes
-       must read 0 in both fields of ``MBIST_RESULT``
+       must read 0 in both fields of ``MBIST_RESULT``. Both runs also pass
+       on the final netlists of all three levels together (MBIST march
+       run record)
    * - DR-05
      - A second die finishing while the first die's result message is still
        being sent, or held by ``res_ready``, overwrites the first winner.
@@ -106,9 +112,12 @@ First review
      - Serious
      - The mask and error flags go to the top at scoring start and wait with
        the winner.
-     - ``banks`` (one-bank and empty dies two after an all-bank die, no
-       back-pressure), ``backpressure`` and ``random2`` (the same order with
-       ``res_ready`` low in 40% of cycles)
+     - ``banks`` (all-bank dies 33 and 37, each followed two dies later by
+       an empty or a one-bank die, no back-pressure), ``backpressure``
+       (all-bank dies 22 and 26, each followed two dies later by a one-bank
+       die, with ``res_ready`` low in 40% of cycles) and ``random1`` (dies 13
+       and 24, ``res_ready`` low in 15% of cycles). ``random2`` holds no such
+       pair
    * - DR-09
      - Banks out of order or mixed within a beat give a clean verdict.
      - Serious
@@ -140,26 +149,36 @@ First review
        divider in test mode moves the AXI registers' clock by about 40 ps.
      - Serious
      - Shift mode leaves ``scan_en`` free, so capture paths are timed there.
-     - Sign-off hold in shift mode (planned)
+     - Sign-off timing in shift mode, which leaves ``scan_en`` free: setup
+       and hold pass at every corner in l5, c7 and top-21 (hold at FF +5.9,
+       +5.9 and +0.13 ps). Open: flat timing across the levels misses hold at
+       FF by 12.0 ps in shift as in the other modes (Eleventh pass)
    * - DR-13
      - Eight 16.72 um macros and four 24 um columns need 229.8 um in 228 um,
        with no room for halos.
      - Serious
      - 22 um logic columns, 3 um ends and a 32 um middle band plus halos,
        re-derived after synthesis.
-     - Placed capture floorplan with legal macros, floorplan check (planned)
+     - The capture's sign-off c7 (placement legal, no macro outside the die,
+       off the grid or overlapping) and ``scripts/check_floorplan.py`` on the
+       capture's scan-stage database (keep-outs and macro grid, 0 misses)
    * - DR-14
      - The test clock enters east and its mux sits west, about 1 ns of
        insertion at the slow corner and hold misses on the east chains.
      - Minor
      - The clock wrapper sits in the middle of the strip.
-     - Sign-off hold in shift mode (planned)
+     - Top-21 sign-off in shift mode: hold +0.13 ps at FF, ``scan_clk`` skew
+       at the port registers 0.211 ns at SS (at most 0.5). The place of the
+       wrapper itself is not checked by any script
    * - DR-15
      - About 5,400 top flops on 8 chains come close to the 700-flop limit.
      - Minor
      - 11 chains in the top, 9 in the capture and 7 per lane, each under
        640 flops, set from the flop counts of the first placement.
-     - Floorplan and scan check, scan shift simulation (planned)
+     - ``scripts/check_floorplan.py`` at each level's scan stage (top 11
+       chains of at most 565 flops, capture 9 of at most 637, lane 7 of at
+       most 487, 0 misses), and the scan shift simulation through all 48
+       chains of the top-21 netlist (Eleventh pass)
    * - DR-16
      - Weights written mid-die mix two weightings, and an AXI strobe lasts
        two core cycles.
@@ -167,9 +186,9 @@ First review
      - Weights are latched per die, strobes last one core cycle, and core
        events are held until the AXI side has seen them.
      - ``weights`` (writes inside a die, between dies, at a first beat and
-       at a summary, and clears while dies complete). The one-cycle strobe
-       is not covered, because the bench accepts either count for a die
-       that completes during a clear
+       at a summary, and clears while dies complete). Open: the one-cycle
+       strobe, because the bench accepts either count for a die that
+       completes during a clear
    * - DR-17
      - The SRAMs' 55 ps derated hold needs about two delay cells per input,
        about 7,000 cells.
@@ -178,8 +197,9 @@ First review
        Taken one level up the tree the SRAM clock came out late, so the SRAMs
        hang on the nearest leaf and hold is repaired with delay cells (279
        driving SRAM pins in the routed lane).
-     - Lane: sign-off hold at the fast corner met (+4.8 ps) in the first full
-       pass. Capture and top: sign-off hold (planned)
+     - Sign-off hold at FF in every mode: l5 +5.9 ps, c7 +5.9 ps, top-21
+       +0.13 ps. The count of 279 delay cells at SRAM pins is from the first
+       full pass and was not taken again
    * - DR-18
      - The size of the spare sets, whether empty slots mark spares, how used
        spares are counted, which slot gives a beat's bank, and the counter
@@ -194,14 +214,18 @@ First review
        shared by two banks at every split point, each won by a different
        candidate whose words hold spares equal to the other bank's rows and
        columns, so a slot that is not valid in its run must never mark a
-       spare. Not covered: counter wrap and a read meeting
-       an increment. The 720-flop sets are a synthesis figure
+       spare. The lane's final netlist (l5) holds 720 active and 720
+       shadow spare flip-flops. Open: counter wrap and a read meeting an
+       increment
    * - DR-19
      - Every macro runs at full rate during a march.
      - Minor
      - None needed, because every macro already carries its full-rate power
        in the IR-drop analysis.
-     - Sign-off static IR drop (planned)
+     - Sign-off static IR drop with each macro at its full-rate estimate:
+       l5 0.77% and c7 0.91% (at most 1%), top-21 1.47% (at most 2%). Whether
+       the top's analysis carries the SRAM currents through the partitions'
+       views was not checked
    * - DR-20
      - The plan sizes synthesis plus 15% growth (138,000 cells) against a
        target counted as placed (120,000).
@@ -209,7 +233,8 @@ First review
      - Cells are counted as placed before the clock tree, without tap, fill
        and decap cells, and ``NUM_CANDIDATES`` is chosen against that count.
        A size still off is corrected in the specification, not padded or cut.
-     - Cell count at first placement of each level (planned)
+     - Trial placement record (trial-2: 116,098 cells as placed over the
+       four lanes, the capture and the top)
    * - DR-21
      - The plan gives no partition port budgets. The west end to lane 3
        (about 650 um) takes 460 to 620 ps, and the feedthrough about 220 ps
@@ -218,14 +243,20 @@ First review
      - West-end signals are registered twice in the top and budgeted at
        about 500 ps at the far lane. The feedthroughs get a maximum delay of
        about 250 ps inside the lane.
-     - Partition sign-off with these budgets, flat timing run (planned)
+     - Sign-off l5 and c7 with these port budgets and the feedthrough bound
+       in their configurations. Open: flat timing across the levels on l5,
+       c7 and top-21 passes setup in every mode but misses hold at FF by
+       12.0 ps, on the capture's outputs (Eleventh pass)
    * - DR-22
      - 120 um and 144 um are not whole rows and 105 um and 228 um are not
        whole sites. A mirrored lane's M3 tracks miss the top's.
      - Minor
      - Every outline is snapped to rows and sites, and the lane's north and
        south pins go on M5.
-     - Placed floorplan, early sign-off run (planned)
+     - ``scripts/check_floorplan.py`` at each level's scan stage (outline
+       in whole rows and sites, lane pins north and south on M5, 0 misses)
+       and the early sign-off runs in CI, which passed on the commits of
+       the Eleventh pass
 
 Second review
 -------------
@@ -249,8 +280,9 @@ Second review
      - ``resets`` (both resets at power-up, then a first read of ``ID``),
        and every run checks that no AXI4-Lite handshake is raised on the
        first three edges of ``s_axi_aclk`` after power-up. The RTL runs
-       start every flop at 0, so a synchronizer that powers up at 1 is
-       reached only by the sign-off gate-level runs from all ones (planned)
+       start every flop at 0. A synchronizer that powers up at 1 is reached
+       by top-21's gate-level runs of every bench run from all ones, which
+       pass
    * - S-2
      - A winner-queue entry looks free while its die is still in the
        pipeline. A die ending with a 250-row bank and two empty dies after it
@@ -296,5 +328,7 @@ Second review
      - A minimum and maximum clock latency at the link port registers for
        each corner, used in the I/O constraints, checked at sign-off and
        given in the integration notes.
-     - Open until clock-tree synthesis, then sign-off port budgets
-       (planned)
+     - Top-21 sign-off port skew: the link port registers lie within 0.042,
+       0.037 and 0.034 ns of the mean at SS, TT and FF (at most 0.05). The
+       Integration notes give the latencies. Whether the I/O constraints
+       take them was not checked

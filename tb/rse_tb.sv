@@ -2,6 +2,7 @@
 // tests/cases and every result beat is compared with the reference model's.
 module rse_tb;
   import rse_pkg::*;
+  import rse_fault_pkg::*;
 
   // Vector memories
   localparam int FAIL_DEPTH = 16384;
@@ -126,6 +127,7 @@ module rse_tb;
   real   sample_delay;
   int    watchdog_cycles;
   bit    options_ready;
+  bit    failed;
 
   // Clock and cycle count
   int cycle;
@@ -174,8 +176,6 @@ module rse_tb;
 
   // Verdict
   // Only the first failure is reported, since the run stops at the end of its time step.
-  bit failed;
-
   task automatic bench_fail(input string reason);
     if (!failed) begin
       $display("BENCH FAIL %s (test %s, cycle %0d)", reason, test_name, cycle);
@@ -1066,7 +1066,8 @@ module rse_tb;
     if ((cand_set > die || cand_beat_in_set > 0) && set_accept_cycle[die] < first_beat) begin
       first_beat = set_accept_cycle[die];
     end
-    outcome = ran ? "ran" : $sformatf("refused after %0d cycles", march_decided_cycle - start);
+    outcome = "ran";
+    if (!ran) outcome = $sformatf("refused after %0d cycles", march_decided_cycle - start);
     $display("die %0d released %0d cycles after the march request, first beat after %0d: march %s", die, offset,
              first_beat - start, outcome);
 
@@ -1118,26 +1119,30 @@ module rse_tb;
   int faults_expected;
 
   task automatic clear_faults();
-    rse_fault_pkg::fault_count = 0;
+    fault_count = 0;
     faults_expected = 0;
   endtask
 
   // A stuck-at read fault in one macro model, found first at `address` by March C-
   task automatic add_fault(input string part, input string memory, input int macro, input int address,
                            input int data_bit, input bit value);
-    rse_fault_pkg::fault_part[faults_expected] = part;
-    rse_fault_pkg::fault_mem[faults_expected] = memory;
-    rse_fault_pkg::fault_addr[faults_expected] = address;
-    rse_fault_pkg::fault_bit[faults_expected] = data_bit;
-    rse_fault_pkg::fault_value[faults_expected] = value;
+    fault_part[faults_expected] = part;
+    fault_mem[faults_expected] = memory;
+    fault_addr[faults_expected] = address;
+    fault_bit[faults_expected] = data_bit;
+    fault_value[faults_expected] = value;
     fault_macro[faults_expected] = macro;
     fault_address[faults_expected] = address;
     faults_expected++;
-    rse_fault_pkg::fault_count = faults_expected;
+    fault_count = faults_expected;
+    $display("fault in macro %0d (%s %s): bit %0d stuck at %0d at address 0x%02h", macro, part, memory, data_bit,
+             value, 8'(address));
   endtask
 
   task automatic check_macros();
     logic [31:0] data;
+    int failing;
+    failing = 0;
     for (int macro = 0; macro < MACROS; macro++) begin
       int address;
       address = -1;
@@ -1150,10 +1155,13 @@ module rse_tb;
           bench_fail($sformatf("macro %0d: MBIST_RESULT %h, expected a fail at address 0x%02h", macro, data,
                                address));
         end
+        $display("macro %0d: MBIST_RESULT %h, first failing address 0x%02h", macro, data[8:0], data[7:0]);
+        failing++;
       end else if (data[8:0] != 9'h0) begin
         bench_fail($sformatf("macro %0d: MBIST_RESULT %h for a macro that passed, expected 0", macro, data));
       end
     end
+    $display("marched %0d macros: %0d failed as injected, %0d passed", MACROS, failing, MACROS - failing);
   endtask
 
   // A march on an idle engine that must run, with the links held throughout
@@ -1818,20 +1826,20 @@ module rse_tb;
     last_bresp_cycle = 0;
     last_rvalid_cycle = 0;
     power_up();
-    case (test_name)
-      "workload": run_workload();
-      "mbist": run_mbist();
-      "mbist_fault": run_mbist_fault();
-      "resets": run_resets();
-      "banks": run_banks();
-      "overflow": run_directed("overflow", 20000);
-      "backpressure": run_backpressure();
-      "march": run_march();
-      "weights": run_weights();
-      "random": run_random();
-      "registers": run_registers();
-      default: bench_fail({"unknown test ", test_name});
-    endcase
+    // An if chain rather than a case, because Icarus cannot take a case on a
+    // string and the gate-level runs use it
+    if (test_name == "workload") run_workload();
+    else if (test_name == "mbist") run_mbist();
+    else if (test_name == "mbist_fault") run_mbist_fault();
+    else if (test_name == "resets") run_resets();
+    else if (test_name == "banks") run_banks();
+    else if (test_name == "overflow") run_directed("overflow", 20000);
+    else if (test_name == "backpressure") run_backpressure();
+    else if (test_name == "march") run_march();
+    else if (test_name == "weights") run_weights();
+    else if (test_name == "random") run_random();
+    else if (test_name == "registers") run_registers();
+    else bench_fail({"unknown test ", test_name});
     cycles(10);
     $display("BENCH PASS");
     $finish;
