@@ -232,3 +232,239 @@ and reach every partition through the same number of stages. The winner queue
 entry of a parity is occupied from the start of a die's scoring until its
 ``res_last`` beat is accepted, and the scheduler starts no die whose entry is
 occupied.
+
+Port budgets
+------------
+
+Each partition is signed off alone, against budgets at its pins that count
+from the mean clock arrival over its own registers (the SRAMs left out). Its
+constraints place every port in a group and give the group one input or
+output delay. The tables below give those budgets in the functional modes
+(func and mbist, which have the same ones), each with the reason that the
+constraints state for it, and beside them what the flat timing of the whole
+engine measures at the pins of every copy.
+
+The figures come from top-21: the flat run on the sign-off outputs of
+top-21 (``build/signoff/rse_top_21``), lane l5 and capture c7, in func mode at
+SS and FF. For a lane the worst of the four copies is given, and the copy is
+named for a miss and for the feedthrough. A latest figure counts from the copy's late mean and an earliest
+one from its early mean, so that the derate on the tree that both share
+cancels. An input's latest arrival is read at the first cells inside the
+partition and its earliest at the top's driver, so that the pin's own time
+lies between them. For an output the figure is what the top needs beyond the
+pin, in the terms of an output delay: a latest figure of 300 ps means that
+the top's paths from the pin take 300 ps of the period, setup included, and
+an earliest figure of -20 ps means that the top's registers need the value
+held 20 ps past the copy's mean. A margin is what is left of the budget, and a
+negative one is a budget that the top does not meet.
+
+Remap lane (``rse_lane``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 10 30 12 12 12 12
+
+   * - Group
+     - Budget (ps)
+     - Derivation
+     - SS latest (margin)
+     - SS earliest (margin)
+     - FF latest (margin)
+     - FF earliest (margin)
+   * - Station inputs (``bc_word``, ``tw_word``)
+     - in 200, min 20
+     - The station's clock-to-output (70), a buffer and up to 60 um of
+       channel wire (60) and the skew between the trees (30) come to 160,
+       rounded up. The minimum is 20 of the 35 ps fastest clock-to-output of
+       a top register, leaving 15 for skew.
+     - 406.5 (-206.5, u_lane0)
+     - 2.0 (-18.0, u_lane2)
+     - 211.5 (-11.5, u_lane0)
+     - -12.4 (-32.4, u_lane2)
+   * - Far inputs (``rst_n``, ``mbist_*``, ``cfg_weight_*``, ``rr_*``)
+     - in 500, min 20
+     - The top's last register sits mid-strip, up to 350 um from the far
+       lane, and its clock-to-output (70), 350 um of buffered wire at about
+       1 ps/um and skew (30) come to 450, rounded up. The minimum is as for
+       the station inputs.
+     - 535.4 (-35.4, u_lane2)
+     - 29.1 (9.1)
+     - 369.5 (130.5)
+     - 0.7 (-19.3, u_lane3)
+   * - Far outputs (``lr_*``, ``rr_data``, ``mbist_done``, ``mbist_pass``,
+       ``mbist_result``)
+     - out 500, min 0
+     - The final costs, result reads and MBIST results get the far inputs'
+       share, which leaves the top room to gather all four lanes mid-strip.
+     - 561.5 (-61.5, u_lane3)
+     - 27.5 (27.5)
+     - 400.3 (99.7)
+     - -0.2 (-0.2, u_lane0)
+   * - Test inputs (``test_mode``, ``scan_en``, ``scan_in``)
+     - in 400, min 0
+     - 40% of the period. Outside shift the top bounds these pins by 5.9 ns
+       from the clock's edge and times no hold on them, so no earliest
+       arrival is measured.
+     - -384.8 (784.8)
+     - not timed
+     - -157.2 (557.2)
+     - not timed
+   * - Test outputs (``scan_out``)
+     - out 400, min 0
+     - 40% of the period.
+     - -4213.6 (4613.6)
+     - 1322.7 (1322.7)
+     - -4390.3 (4790.3)
+     - 838.3 (838.3)
+   * - Feedthroughs (``bc_thru``, ``tw_thru``)
+     - 250 inside, pin to pin
+     - The outer lane's words cross this lane without a register, and of
+       that cycle 250 is given to the lane and the rest to clock-to-output,
+       the two 12 um channels, setup and skew.
+     - 227.5 (22.5, u_lane2)
+     - 56.7
+     - 152.7 (97.3)
+     - 33.1
+   * - Driver
+     - ``BUFx4_ASAP7_75t_R`` on every input
+     - The constraints state no reason for this cell.
+     - slew 303.6 (u_lane1)
+     -
+     - slew 235.4 (u_lane1)
+     -
+   * - Load
+     - 4 fF on every output
+     - The constraints state no reason for this load.
+     - slew 206.2 (u_lane0)
+     -
+     - slew 96.1 (u_lane0)
+     -
+
+The feedthrough pins carry zero delays from the clock's edge, so the bound is
+all inside the lane. The flat figure for a feedthrough is its delay from the
+top's driver before the input to the top's loads beyond the output, both
+wires included. Only the inner lanes (``u_lane1``, ``u_lane2``) carry words
+through, and the outer lanes' feedthrough inputs are constant. The driver and load rows give
+the worst slew on the partition's side of a pin, at the first cells for an
+input and at the partition's driver for an output.
+
+Capture (``rse_capture``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 10 30 12 12 12 12
+
+   * - Group
+     - Budget (ps)
+     - Derivation
+     - SS latest (margin)
+     - SS earliest (margin)
+     - FF latest (margin)
+     - FF earliest (margin)
+   * - Fail inputs (``fail_valid``, ``fail_last``, ``fail_data``)
+     - in 450, min 0
+     - The engine's pins stand in the south edge right below the capture's,
+       and their own budget of 400 and up to 50 um across the south channel
+       give 450.
+     - 592.8 (-142.8)
+     - 83.1 (83.1)
+     - 502.6 (-52.6)
+     - 50.3 (50.3)
+   * - Fail output (``fail_ready``)
+     - out 450, min 0
+     - As for the fail inputs.
+     - 301.0 (149.0)
+     - 84.3 (84.3)
+     - 323.0 (127.0)
+     - 33.8 (33.8)
+   * - Far inputs (``rst_n``, ``mbist_*``, ``link_hold``, ``sched_start``)
+     - in 500, min 20
+     - These come from the top's last register mid-strip or from the north
+       channel, and the lanes' rule (70, 350 um of wire and 30, rounded up)
+       is kept although the capture stands nearer. The minimum is as in the
+       lane.
+     - 497.4 (2.6)
+     - 52.6 (32.6)
+     - 353.7 (146.3)
+     - 22.0 (2.0)
+   * - Far outputs (``cap_*``, ``mbist_done``, ``mbist_pass``,
+       ``mbist_result``)
+     - out 500, min 0
+     - The lanes' rule, as for the far inputs.
+     - 480.9 (19.1)
+     - 27.9 (27.9)
+     - 264.5 (235.5)
+     - 13.8 (13.8)
+   * - Broadcast outputs (``bcw_word``, ``bce_word``)
+     - out 400, min 0
+     - Each end's word reaches the outer station through the inner lane,
+       which takes 250 inside the lane, about 40 for two 12 um channels, 40
+       of station setup and 30 of skew, so 400 is left outside.
+     - 261.0 (139.0)
+     - -37.5 (-37.5)
+     - 157.0 (243.0)
+     - -45.1 (-45.1)
+   * - Test inputs (``test_mode``, ``scan_en``, ``scan_in``)
+     - in 400, min 0
+     - 40% of the period, and not timed for hold outside shift, as in the
+       lane.
+     - -814.4 (1214.4)
+     - not timed
+     - -488.9 (888.9)
+     - not timed
+   * - Test outputs (``scan_out``)
+     - out 400, min 0
+     - 40% of the period.
+     - -4654.3 (5054.3)
+     - 1462.7 (1462.7)
+     - -4712.7 (5112.7)
+     - 934.0 (934.0)
+   * - Driver
+     - ``BUFx4_ASAP7_75t_R`` on every input
+     - The constraints state no reason for this cell.
+     - slew 213.9
+     -
+     - slew 144.3
+     -
+   * - Load
+     - 4 fF on every output
+     - The constraints state no reason for this load.
+     - slew 221.4
+     -
+     - slew 99.2
+     -
+
+The output minimum of 0 is the one that both partitions' budget procedure
+gives every output, with no derivation of its own. In shift every pin of both
+partitions has 4,000 ps (40% of the 10 ns shift period) and the minima stay as
+above. There the top misses the late budget of the test pins, by up to
+1,243 ps on a lane's ``scan_en`` and 797 ps on its ``scan_out`` at SS (680 and
+266 ps in the capture), and of the capture's fail inputs by 193 ps, since the
+top gives its own test and fail ports 4,000 ps outside before its wires to the
+partitions. The test pins' hold is timed in shift, with at least 59 ps left,
+and the other earliest figures are those of func.
+
+The flat timing script (``scripts/flat_timing.py``) gives each missed budget
+a MISS line in its session's report and judges the budgets apart from the
+slack, with a verdict of their own. On top-21 that verdict is FAIL, with 65
+misses over the six sessions of the engine.
+
+On top-21 the top meets neither the lanes' station, far-input and far-output
+budgets nor the capture's fail-input and broadcast budgets. The worst late
+misses on the station and fail inputs come from the top's hold buffers on
+those nets (12 in a row before ``u_lane0/bc_word[294]``, 6 before
+``u_capture/fail_data[235]``), and those of ``mbist_start`` into lane 2 and
+``mbist_result`` out of lane 3 from the distance to the top's registers. Flat
+setup still passes on all of them. The early misses fall on the same
+partitions and directions as the flat run's hold misses at FF. The top's data
+reach a lane as early as 12 ps before its mean, 32 ps sooner than the 20 ps
+minimum allows, and the stations need the capture's words held up to 45 ps
+past the capture's mean, where its budget allows none. The words for the outer
+lanes reach their stations through an inner lane's feedthrough, which adds as
+little as 33 ps at FF and has no minimum of its own.
+
+The constraints handed off with each level, one file per mode
+(``build/<level>/9_final_func.sdc``, ``9_final_mbist.sdc`` and
+``9_final_shift.sdc``), are written by the timer from the final database. Each
+stands alone: it sources no file and reads no variable, and names only the
+level's ports and pins and library cells.

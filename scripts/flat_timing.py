@@ -83,7 +83,8 @@ def judge(name, design, mode, corner, report, log, returncode, seconds):
     # Every session must end with its verdict and carry its figures.
     needed = ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"]
     if design == "rse_top":
-        needed += ["crossing_setup_wns_ps", "crossing_hold_wns_ps"]
+        needed += ["crossing_setup_wns_ps", "crossing_hold_wns_ps",
+                   "budget_late_margin_ps", "budget_early_margin_ps", "thru_margin_ps", "budget_misses"]
     if mode == "func" and corner == "slow":
         needed.append("sram_slack_ps")
     text = open(report).read() if os.path.isfile(report) else ""
@@ -223,16 +224,21 @@ def main():
     if estimates:
         lines.append("ESTIMATE: netlists without parasitics and with ideal clocks, not a sign-off result")
     columns = ("setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps",
-               "crossing_setup_wns_ps", "crossing_hold_wns_ps", "sram_slack_ps")
-    header = ("session", "setup", "TNS", "hold", "TNS", "x-setup", "x-hold", "SRAM", "s", "verdict")
-    lines.append("%-26s %9s %11s %9s %11s %9s %9s %9s %5s  %s" % header)
+               "crossing_setup_wns_ps", "crossing_hold_wns_ps", "sram_slack_ps",
+               "budget_late_margin_ps", "budget_early_margin_ps", "thru_margin_ps")
+    header = ("session", "setup", "TNS", "hold", "TNS", "x-setup", "x-hold", "SRAM",
+              "b-late", "b-early", "thru", "s", "verdict")
+    lines.append("%-26s %9s %11s %9s %11s %9s %9s %9s %8s %8s %8s %5s  %s" % header)
     failed = 0
+    budget_misses = 0
     for result in results:
         name, seconds = result[0], result[-1]
         passed, figures, reasons = judge(*result)
         failed += not passed
+        if "budget_misses" in figures:
+            budget_misses += int(figures["budget_misses"])
         values = [figures.get(column, "-") for column in columns]
-        lines.append("%-26s %9s %11s %9s %11s %9s %9s %9s %5.0f  %s"
+        lines.append("%-26s %9s %11s %9s %11s %9s %9s %9s %8s %8s %8s %5.0f  %s"
                      % (name, *values, seconds, "PASS" if passed else "FAIL"))
         for reason in reasons[:8]:
             lines.append(f"    {reason}")
@@ -242,11 +248,15 @@ def main():
     if estimates:
         verdict += " (ESTIMATE)"
     lines.append(f"flat_timing: {len(results) - failed} of {len(results)} sessions pass: {verdict}")
+    # Port budgets are judged apart from the slack, each miss a MISS line in
+    # its session's report
+    budget_verdict = "FAIL" if budget_misses else "PASS"
+    lines.append(f"port budgets: {budget_misses} misses over the engine's sessions: {budget_verdict}")
     summary = "\n".join(lines) + "\n"
     with open(os.path.join(args.reports, "flat_timing.rpt"), "w") as handle:
         handle.write(summary)
     print(summary, end="")
-    return 1 if failed else 0
+    return 1 if failed or budget_misses else 0
 
 
 if __name__ == "__main__":

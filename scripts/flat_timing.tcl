@@ -486,6 +486,9 @@ if {$mode eq "func" && $corner eq "slow"} {
   note "SRAM margin: judged in func mode at the slow corner only"
 }
 
+# Partition port budgets
+source scripts/flat_budgets.tcl
+
 # Pins for the top's last hold round
 if {[info exists ::env(FLAT_HOLD_PINS)]} {
   source scripts/flat_hold_pins.tcl
