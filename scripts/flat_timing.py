@@ -79,12 +79,13 @@ def run_session(design, mode, corner, settings, args):
     return name, design, mode, corner, report, log, returncode, time.time() - start
 
 
-def judge(name, design, mode, corner, report, log, returncode, seconds):
+def judge(name, design, mode, corner, report, log, returncode, seconds, budgets=True):
     # Every session must end with its verdict and carry its figures.
     needed = ["setup_wns_ps", "setup_tns_ps", "hold_wns_ps", "hold_tns_ps"]
     if design == "rse_top":
-        needed += ["crossing_setup_wns_ps", "crossing_hold_wns_ps",
-                   "budget_late_margin_ps", "budget_early_margin_ps", "thru_margin_ps", "budget_misses"]
+        needed += ["crossing_setup_wns_ps", "crossing_hold_wns_ps"]
+        if budgets:
+            needed += ["budget_late_margin_ps", "budget_early_margin_ps", "thru_margin_ps", "budget_misses"]
     if mode == "func" and corner == "slow":
         needed.append("sram_slack_ps")
     text = open(report).read() if os.path.isfile(report) else ""
@@ -138,7 +139,7 @@ def hold_pins(settings, args):
         with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
             results = list(pool.map(lambda job: run_session(*job, args), jobs))
         for result in results:
-            passed, figures, reasons = judge(*result)
+            passed, figures, reasons = judge(*result, budgets=False)
             others = [reason for reason in reasons if " slack " not in f" {reason} "]
             if others:
                 sys.exit(f"flat_timing: {result[0]}: " + "; ".join(others))
