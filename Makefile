@@ -292,7 +292,7 @@ check-floorplan: $(BUILD)/rse_lane/4_place.odb
 signoff: handoff views
 	status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$level $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	$(MAKE) flat-timing || status=1; \
 	$(MAKE) check-targets || status=1; \
@@ -307,6 +307,9 @@ signoff: handoff views
 # SLVT share and cell count of each final database, and the utilization of
 # each placed one
 SIGNOFF_OUT ?= $(BUILD)/signoff
+# --record writes each level's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+SIGNOFF_CORES ?= 14
 .PHONY: check-targets cell-breakdown flat-timing flat-timing-estimate
 check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.odb $(BUILD)/$(level)/9_final.odb)
 	status=0; for level in $(LEVELS); do \

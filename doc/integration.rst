@@ -259,20 +259,35 @@ Hand-off views
 --------------
 
 Every level (``rse_top``, ``rse_capture``, ``rse_lane``) is handed off as the
-views below, built by make from a clean checkout. Chip integration uses the
-top's views. The partitions' views are the abstracts from which the top is
-built.
+files below, built by ``make handoff`` from a clean checkout. Chip integration
+uses the top's files. The partitions' files are the abstracts from which the
+top is built, and their constraints carry the port budgets of the Partition
+interfaces.
 
-===========  ================  =========================================================
-View         Format            Contents
-===========  ================  =========================================================
-Layout       GDS               Full layout, with the partitions merged at the top
-Abstract     LEF               Outline, pins and routing blockages
-Timing       Liberty           Timing model at the slow and fast corners
-Netlist      Verilog           Final gate-level netlist with scan stitched
-Parasitics   SPEF              Extracted parasitics of the routed level
-Constraints  SDC               One file per mode (func, mbist, shift)
-===========  ================  =========================================================
+===========  ========  ===================================================  ==========================
+View         Format    File under ``build/``                                Make target
+===========  ========  ===================================================  ==========================
+Layout       GDS       ``LEVEL/9_final.gds``, the top with the partitions   ``gds-LEVEL``
+                       merged
+Abstract     LEF       ``LEVEL/views/LEVEL.lef``                            ``handoff``
+Timing       Liberty   ``LEVEL/views/LEVEL_slow.lib``, ``_typical.lib``,    ``handoff``
+                       ``_fast.lib``
+Netlist      Verilog   ``LEVEL/9_final.v``, scan stitched                   ``finish-LEVEL``
+Parasitics   SPEF      ``LEVEL/9_final_slow.spef``, ``_typical.spef``,      ``finish-LEVEL``
+                       ``_fast.spef``
+Constraints  SDC       ``LEVEL/9_final_func.sdc``, ``_mbist.sdc``,          ``handoff-LEVEL``
+                       ``_shift.sdc``
+Chain map    JSON      ``handoff/scan_chains.json`` and a text copy         ``chain-map``
+===========  ========  ===================================================  ==========================
+
+The kit's extraction rules hold one process corner, so the three SPEF files
+of a level hold the same parasitics. The partitions' timing models are
+written without input drivers, since the model would count the clock's
+driver into every arc. The top's constraints have no such mode, so its
+models are written in the functional mode, and each arc from an input
+includes the BUFx4 driver that the constraints give every input. Each SDC
+file stands alone: it sources no file and names only the level's ports,
+pins and library cells.
 
 Open items
 ----------

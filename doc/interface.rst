@@ -297,5 +297,5 @@ Scan
 
 ``test_mode`` high selects ``scan_clk`` for every register and bypasses the
 AXI clock divider. There are 48 chains from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 11 lie in the top, 12 to 19 in the capture partition, and
+Chains 0 to 10 lie in the top, 11 to 19 in the capture partition, and
 20 + 7L to 26 + 7L in lane L. The chain map gives each chain's length.

@@ -19,7 +19,7 @@ Port              Dir    Width                   Function
 ``test_mode``     in     1                       Test mode, static
 ``scan_en``       in     1                       Scan shift enable
 ``scan_in``       in     9 capture, 7 lane       Chain inputs
-``scan_out``      out    8 capture, 7 lane       Chain outputs, tied low until stitching
+``scan_out``      out    9 capture, 7 lane       Chain outputs, tied low until stitching
 ``mbist_en``      in     1                       MBIST owns the SRAMs; datapath held empty
 ``mbist_start``   in     1                       One-cycle pulse that starts a march
 ``mbist_done``    out    1                       March finished

@@ -264,8 +264,8 @@ address (a write, four read-write pairs and a final read), and each operation
 takes one cycle on a single-port macro. The capture's 256-word macros set the
 length at 10 x 256 = 2,560 cycles, while the lanes' 64-word macros finish
 after 640. With the link hold, the two 16-cycle settle intervals and the
-pipeline stages, a march takes about 2,610 cycles (estimate) against the limit
-of 6,000.
+pipeline stages, a march takes 2,626 cycles (bench ``+test=mbist``) against
+the limit of 6,000.
 
 Sequencing from the top
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -654,8 +654,10 @@ The 48 chains run from a top ``scan_in`` to a top ``scan_out``, and each stays
 within one level. We keep each chain under 640 flops, 60 below the limit of
 700, to leave room for growth through repair. The first placement counted
 6,148 scan flops in the top, 5,721 in the capture and 3,404 in each lane, so
-the split is 11 chains in the top (559 flops a chain), 9 in the capture (636)
-and 7 in each lane (487). Eight capture chains would have held 716 each. The
-chain lengths are taken from the
-stitched netlist. No chain changes clock domain, because all registers are on
-``scan_clk`` in shift mode.
+the split is 11 chains in the top, 9 in the capture and 7 in each lane. Eight
+capture chains would have held 716 each. The stitched netlists give 564 and
+565 flops a chain in the top, 636 and 637 in the capture and 486 and 487 in a
+lane (the chain map of the Integration notes). Every register is on
+``scan_clk`` in shift mode. Chains 3 and 4 pass between the core registers
+and the AXI registers, whose clocks are apart in the functional modes, so a
+lock-up latch stands at each crossing.
