@@ -23,6 +23,8 @@ integrate it.
    * - `Integration notes <integration.rst>`_
      - Ports by side, clocks, resets, scan and MBIST maps, hand-off views and
        open items
+   * - `Release notes <release_notes.rst>`_
+     - What a version holds, what is signed off and what stays open
 
 The RTL is frozen at commit 747ebec. A later RTL change needs a reason from a
 report, a review or a failing test, given in its commit and in the run

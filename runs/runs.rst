@@ -76,8 +76,13 @@ top-21   rse_top      swap        +7.6      0         -2.0       n/r          n/
 top-21a  rse_top      last hold   n/r       n/r       +0.1       n/r          0        35 new nets left without wires; not kept
 top-21   rse_top      last hold   n/r       n/r       +0.1       n/r          0        35 buffers, 70 nets, 4 iterations
 top-21   rse_top      sign-off    +6.8      0         +0.1       n/r          0        39,982 (5,248), SIGNOFF PASS
+r12      rse_lane     sign-off    +23.1     0         +5.9       0            0        22,753, SIGNOFF PASS (l5's database)
+r12      rse_capture  sign-off    +114.1    0         +5.9       0            0        30,526, SIGNOFF PASS (c7's database)
+top-22   rse_top      route       -19.5     -94.4     -12.2      0            0        repeatable tree stage, 9 iterations
+top-22   rse_top      last ECO    n/r       n/r       n/r        n/r          3,622    DRT-1231, restarted router stopped
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full
 pass, Second pass, Third pass, Fourth pass, Fifth pass, Sixth pass,
-Seventh pass, Eighth pass, Ninth pass, Tenth pass and Eleventh pass.
+Seventh pass, Eighth pass, Ninth pass, Tenth pass, Eleventh pass and
+Twelfth pass, and MBIST march.

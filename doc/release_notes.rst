@@ -1,0 +1,44 @@
+Release notes
+=============
+
+Version 1.0 (not released)
+--------------------------
+
+Version 1.0 is the engine signed off at every level from one clean run, with
+its hand-off files. It has not been released, because two of its conditions
+are not met:
+
+- Flat timing across the levels misses hold at FF, and the top does not meet
+  the partitions' port budgets (``signoff/pending``).
+- The top has not been built to its end from a clean checkout, so no single
+  ``make signoff`` has run on every level. Its tree stage is repeatable since
+  the twelfth pass, but the top built from it (top-22) was stopped in its
+  last ECO's detailed routing.
+
+``signoff run --release`` was not run, since an open item fails it.
+
+What is signed off
+------------------
+
+Each level has passed sign-off on its own run, named in the README's table:
+the lane and the capture in r12 (the databases of l5 and c7, which a clean
+checkout rebuilt byte for byte in the ninth pass), and the top in top-21,
+built on top-14's routed database. The RTL is frozen at commit 747ebec.
+
+What the hand-off holds
+-----------------------
+
+``make handoff`` writes every level's GDS, LEF, Liberty at the slow,
+typical and fast corners, final netlist, SPEF and per-mode SDC, and the
+chain map for the test team (Integration notes, hand-off views). The MBIST
+map is in the Integration notes, generated from the RTL.
+
+What was not run
+----------------
+
+- A clean ``make signoff`` of every level from an empty build folder.
+- The testbench's ten runs other than ``mbist`` and ``mbist_fault`` on the
+  final netlists of all levels together (sign-off runs each level's final
+  netlist on its own).
+- A march on the final netlists from an unknown (x) power-up state, which
+  produces no result there (the RTL passes from x).

@@ -8,51 +8,58 @@ fail and reports it north. The design is one top (`rse_top`), one capture partit
 16 SRAMs) and four instances of one remap-lane partition (`rse_lane`, 4 SRAMs each), with MBIST on
 all 32 macros and scan.
 
-![Routed remap-lane partition](runs/pictures/rse_lane_final.png)
+<img src="runs/pictures/rse_top_21_final.png" alt="Routed top, top-21" width="720">
 
-![Routed capture partition](runs/pictures/rse_capture_final.png)
+**Status: not yet signed off as a design.** Each level has passed sign-off on its own run: the lane
+and the capture again in this pass's r12 runs (`build/signoff/r12`, the same databases as l5 and c7),
+and the top in top-21 (`build/signoff/rse_top_21`). What is still open:
 
-![Routed top, top-21](runs/pictures/rse_top_21_final.png)
+- Flat timing across the levels misses hold at FF on top-21 (-12.0 ps), and the top does not meet
+  the partitions' port budgets (65 misses). The twelfth pass record (`runs/twelfth_pass.rst`) gives
+  the first attempt at the flat misses, a last hold round that repairs against flat timing (top-21h).
+- The top's tree stage is now repeatable (two builds by `make` gave the same databases), but the top
+  built from it (top-22) was stopped in its last ECO's detailed routing, which did not converge
+  after a pin-access error (DRT-1231). Top-21 stands on top-14's routed database, so the top has not
+  been built to its end from a clean checkout, and no single `make signoff` has run on every level.
+- `signoff/pending` lists each open item with its figure.
 
-**Status: every level gives SIGNOFF PASS (lane l5, capture c7, top top-21). Not yet done: the top built again from a clean checkout; flat timing across the levels, which misses hold at FF; the lane's utilization, 0.1 point over its band.** The lane gives SIGNOFF PASS in its l5 run (setup +23.1 ps, hold
-+5.9 ps, IR drop 0.77%, no DRC marker, LVS clean). The capture gives SIGNOFF PASS in its c7 run
-(setup +114.1 ps, hold +5.9 ps, port skew 0.0436 ns, worst slew 317.7 ps, IR drop 0.91%, no DRC
-marker, LVS clean), after a second ECO round of threshold-voltage swaps. Both partitions were built
-again from a clean checkout and gave the same databases byte for byte (`runs/ninth_pass.rst`).
-The top, on the l5 and c7 views, gives SIGNOFF PASS in its top-21 run, built by `make` (`build/signoff/rse_top_21`, `runs/eleventh_pass.rst`): setup +6.8 ps, hold +0.13 ps at FF, +5.6 ps at TT and +11.5 ps at SS in every mode, port skew 0.042 ns at SS, clock slew 59.6 ps at TT, slew 308.3 ps, no router marker, DRC and LVS clean, IR drop 1.47%. Its swap round slows the buffer before a partition's clock pin where that partition launches hold misses, and a last hold round puts a buffer before each endpoint still within 0.5 ps of its hold limit. Two things stay open. Flat timing across the levels misses hold at FF by up to 12.0 ps on paths from the capture's outputs, where the top's sign-off, through the partitions' timing views, reads about 12 ps more slack (the eleventh pass record traces part of that to the view's clock pin capacitance). And the top has not been built to its end from a clean checkout: its tree stage is not repeatable from one run to the next (`optimize_mirroring`, the tenth pass record), so top-21 stands on top-14's routed database. The records of the earlier top runs are in `runs/`
-(`runs/runs.rst` lists every run). `signoff/pending` lists every open item with its figure.
+The figures below name their runs. Commit of this table: see the twelfth pass record.
 
 **RTL freeze** is declared at commit 747ebec. After it an RTL change needs a reason from a report,
 a review or a failing test, written in its commit and in `runs/`.
 
 ## Targets and measured results
 
-Figures are from the run named in the last column (records in `runs/`). The SRAM timing views are
-the kit's typical-only estimates, so every SRAM timing figure is an estimate.
+The SRAM timing views are the kit's typical-only estimates, so every SRAM timing figure is an
+estimate. r12 is this pass's sign-off of the lane and the capture.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup and hold in every mode, slow and fast corners, extracted | >= 0 | lane: setup +23.1 ps, hold +5.9 ps; capture: setup +114.1 ps, hold +5.9 ps (all modes); top-21: setup +6.8 ps, hold +0.13 ps (FF), +5.6 ps (TT), +11.5 ps (SS) in every mode; earlier: top-20 -3.9 ps at FF (36 endpoints from the capture's outputs), top-14 -4.1 ps (149) | sign-off runs l5, c7, top-21, top-20, top-14 | met |
-| Sustained throughput | <= 320 cycles per die | 281 cycles per die average, worst gap 318 | bench `+test=workload` | met |
-| MBIST march, all 32 macros | < 6,000 cycles | 2,626 cycles | bench `+test=mbist` | met |
-| SRAM path margin (requirement 8) | 25 ps beyond uncertainty | 130.5 ps flat (capture), lane 191.8 ps | `scripts/flat_timing.py` on the l5, c7 and top-12 sign-off runs | met |
-| Cells as placed (before the clock tree) | about 120,000 | lane 18,119 (x4), capture 23,685, top 20,604: 116,765 in all; final: lane 22,753, capture 30,526, top 39,485 | full-4, top-5 (as placed); l5, c7, top-12 (final) | met as placed |
-| Utilization | 52% capture, 54% lane | lane 57.1% final; capture 55.0% final | l5, c7 | capture met; lane over by 0.1 point beyond the 3-point band |
-| Strip aspect ratio | 5:1 | 707.3 x 143.6 um (4.92:1); lane 98.7 x 120.2 um, capture 241.5 x 120.2 um | full pass | met |
-| Scan chains | <= 48, each < 700 flops | 48: top 11 of 564 to 565 (top-11; 560 on top-7), capture 8 x 636 and 1 x 637, lane 7 x 487 (486 to 487 in the shift run); the shift simulation passed through all 48 chains of the full-4 and top-7 final netlists, through the 7 and 9 chains of the l5 and c5 netlists and all 48 of top-11 (sixth pass), through the chains of c7 and all 48 of top-12 (seventh pass), all 48 of top-14 (ninth pass), top-20 (tenth pass) and top-21 (eleventh pass) | chain check, `scripts/scan_shift.py` | met |
+| Setup and hold, every mode, slow and fast corners, extracted | >= 0 | lane: setup +23.1 ps, hold +5.9 ps; capture: setup +114.1 ps, hold +5.9 ps; top: setup +6.8 ps, hold +0.13 ps (FF), +5.6 ps (TT), +11.5 ps (SS) | r12 (lane, capture), top-21 | met at each level |
+| Flat timing across both levels | >= 0 in every mode | setup passes in every mode; hold -12.0 ps at FF in func, mbist and shift (TNS -1,245 ps), from the capture's outputs into `lane_bc_word`, out of `u_lane0`, into `u_lane2` and `u_lane3`, and through `u_lane1`'s feedthrough | top-21 with l5 and c7 (`scripts/flat_timing.py`) | missed |
+| Partition port budgets | each partition's constraints | 65 misses over the engine's six sessions: the lanes' station, far-input and far-output budgets, the capture's fail-input and broadcast budgets (Partition interfaces, port budgets) | top-21 with l5 and c7 | missed |
+| Sustained throughput | <= 320 cycles per die | 281 cycles per die average, worst gap 318 | bench `+test=workload` (r12) | met |
+| MBIST march, all 32 macros | < 6,000 cycles | 2,626 cycles; on the final netlists with one fault per SRAM kind, each reported at its macro and first failing address | bench `+test=mbist` (r12), `scripts/mbist_gates.py` on top-21 | met |
+| SRAM path margin (requirement 8) | 25 ps beyond uncertainty | 130.5 ps flat (capture), lane 191.8 ps | top-21 with l5 and c7 | met |
+| Cells as placed (placement stage) | about 120,000 | lane 18,119 (x4), capture 23,919, top 20,565: 116,960 in all; final: lane 22,753, capture 30,526, top 39,982 | `scripts/check_targets.py` on l5, c7, top-21 | met as placed |
+| Utilization, as placed | 54% lane, 52% capture, within one point | lane 53.56%, capture 52.84% (final, not held: 57.15% and 54.96%) | `scripts/check_targets.py` on l5, c7 | met |
+| Die area (locked goals) | lane 12,100, capture 30,000, top 104,400 um2 | lane 11,860, capture 29,041, top 101,657 um2 | r12, top-21 | met |
+| Strip aspect ratio | 5:1 | 707.7 x 143.6 um (4.93:1); lane 98.7 x 120.2 um, capture 241.7 x 120.2 um | r12, top-21 | met |
+| Scan chains | <= 48, each < 700 flops | 48: top 2 x 564 and 9 x 565, capture 8 x 636 and 1 x 637, lane 5 x 486 and 2 x 487 (chain map); the shift simulation passed through all 48 | `scripts/chain_map.py`, `scripts/scan_shift.py` on top-21, l5, c7 | met |
 | SLVT share | <= 35% of cells | lane 10.3%, capture 6.4%, top 3.1% final | `scripts/check_targets.py` on l5, c7, top-21 | met |
-| Well taps in every row | a tap at least every 49.9 um (the floorplan's pitch) | lane, capture, top-21: 49.8 um at most (top-12: 24 rows under the capture's keep-out, up to 299.3 um) | `scripts/check_targets.py` on l5, c7, top-21, top-12 | met |
-| Static IR drop | 1% per partition, 2% top | lane 0.77% (VSS) at a result SRAM; capture 0.91%; top 1.47% (VSS) | sign-off runs l5, c7, top-21 | met |
-| DRC, LVS | no class beyond a stock block's | lane, capture (l5, c7), top-21: no marker beyond a stock block's, no router marker, LVS clean (top-14 and top-19: one router marker each at the edge of `u_lane1`) | sign-off runs l5, c7, top-21 | met |
-| Flat timing across both levels | >= 0 in every mode | top-21, with the port budgets counted from the top-level registers as at the top's sign-off: 5 of 8 sessions pass (setup passes in every mode); hold -12.0 ps at FF in func, mbist and shift (TNS -1,245 ps), the worst on paths from the capture's outputs into `lane_bc_word` registers, which sign-off reads at +1.0 ps through the views; the partitions alone pass; SRAM margin 130.5 ps | `scripts/flat_timing.py` on the l5, c7 and top-21 sign-off runs | missed (hold at FF across the capture's edge) |
-| Testbench on RTL | 12 runs pass, coverage 90% | 12 of 12; lines 99.4%, branches 99.4%; mutants 100% of 30, 85% of 20 in control logic | sign-off `--only lock,design,bench,coverage,mutants` | met |
-| Testbench on netlists | every run from three random starts and ones | the lane's, capture's and top's synthesized and final netlists pass (gatesim) | sign-off runs l5, c7, top-12 | met |
+| Well taps in every row | a tap at least every 49.9 um (the floorplan's pitch) | 49.8 um at most on every level | `scripts/check_targets.py` on l5, c7, top-21 | met |
+| Static IR drop | 1% per partition, 2% top | lane 0.77%, capture 0.91%, top 1.47% | r12, top-21 | met |
+| DRC, LVS | no class beyond a stock block's | no marker beyond a stock block's, no router marker, LVS clean | r12, top-21 | met |
+| Testbench on RTL | 12 runs pass, coverage 90% | 12 of 12; lines and branches at least 99.4% at every level; control mutants 90% (lane) and 95% (capture) | r12 | met |
+| Testbench on netlists | every run from three random starts and ones | the synthesized and final netlists of every level pass (gatesim) | r12, top-21 | met |
 
 ## Test command
 
     make ci
 
-`.ci/run` calls it. It runs, in order:
+`.ci/run` calls it, after installing Debian's `make`, `iverilog`, `verilator` or `time` where the
+machine lacks them (the layout tools and `signoff` come with the machine, and a missing one stops
+it). It runs, in order:
 
 - `signoff run signoff/rse_top.toml --only lock,design,bench,coverage,mutants` (the testbench on the
   RTL, about 5 minutes with the mutants);
@@ -87,5 +94,9 @@ OpenROAD-flow-scripts in `$FLOW_HOME` (`/opt/orfs/flow`). Nothing is downloaded.
 | `runs/` | Table of runs and a record of each run that decided something |
 
 `make place` builds every level through placement (`build/LEVEL/4_place.odb`); `make synth`,
-`floorplan`, `pdn` and `views` stop earlier. A stage reruns when the content of its inputs changes.
-`build/` may be a link to a cache folder.
+`floorplan`, `pdn` and `views` stop earlier. `make handoff` builds every level to its hand-off files
+(listed in the Integration notes), and `make signoff` then signs off every level and runs the own
+checks: flat timing, `check-targets`, the scan shift, four-state and latency simulations, and
+`check_floorplan.py` on every final database. A stage reruns when the content of its inputs changes.
+Each layout session writes its wall time and peak memory beside its log. `build/` may be a link to a
+cache folder.
