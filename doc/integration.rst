@@ -296,7 +296,10 @@ Open items
 Item                              Status
 ================================  ==============================================================
 Clock latency at the link port    Measured on top-21 (above), which gives SIGNOFF PASS, with the
-registers                         port skew met at every corner. The top's tree stage is not
-                                  repeatable from run to run, so a build from a clean checkout
-                                  may move it by a few picoseconds.
+registers                         port skew met at every corner. Top-21 stands on an older tree.
+                                  The tree stage now gives the same database on every run, and
+                                  the top built from it will be measured again.
+Flat timing and port budgets      Hold at FF misses across the partitions' edges by up to
+                                  12.0 ps in flat timing, and the top misses some of the
+                                  partitions' port budgets (Partition interfaces).
 ================================  ==============================================================

@@ -80,6 +80,7 @@ r12      rse_lane     sign-off    +23.1     0         +5.9       0            0 
 r12      rse_capture  sign-off    +114.1    0         +5.9       0            0        30,526, SIGNOFF PASS (c7's database)
 top-22   rse_top      route       -19.5     -94.4     -12.2      0            0        repeatable tree stage, 9 iterations
 top-22   rse_top      last ECO    n/r       n/r       n/r        n/r          3,622    DRT-1231, restarted router stopped
+top-21h  rse_top      last hold   n/r       n/r       n/r        n/r          2,035    581 buffers from the flat list, stopped
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full

@@ -16,7 +16,12 @@ and the top in top-21 (`build/signoff/rse_top_21`). What is still open:
 
 - Flat timing across the levels misses hold at FF on top-21 (-12.0 ps), and the top does not meet
   the partitions' port budgets (65 misses). The twelfth pass record (`runs/twelfth_pass.rst`) gives
-  the first attempt at the flat misses, a last hold round that repairs against flat timing (top-21h).
+  the first attempt at the flat misses, a last hold round that repairs against flat timing: on
+  top-21 it put in 581 buffers, whose routing did not converge (2,035 markers after four
+  iterations, top-21h), so the misses are to be taken at their source, the partitions' views,
+  which read the crossing pins 7 to 14 ps better than flat timing does, or at the partitions'
+  clock pins: moving the capture's clock 12 ps later and lanes 2 and 3's 8 ps earlier leaves 91
+  endpoints under 2 ps in a flat study, against 560.
 - The top's tree stage is now repeatable (two builds by `make` gave the same databases), but the top
   built from it (top-22) was stopped in its last ECO's detailed routing, which did not converge
   after a pin-access error (DRT-1231). Top-21 stands on top-14's routed database, so the top has not
