@@ -147,7 +147,7 @@ session allows, and it was not run.
 Lane and capture sign-off again (r12)
 -------------------------------------
 
-The lane and the capture, on the databases of l5 and c7, were signed off
+At 55b0694, the lane and the capture, on the databases of l5 and c7, were signed off
 again with ``--record`` (``build/signoff/r12``, ``-j 6`` each beside the
 top's ECO): SIGNOFF PASS on both, 28 checks each, with the same figures as
 l5 and c7 (lane setup +23.1 ps, hold +5.9 ps; capture setup +114.1 ps, hold
@@ -190,8 +190,8 @@ rebuilding both partitions and the top, and was not started in this pass.
 Top-21h: the flat hold list on top-21 (stopped)
 -----------------------------------------------
 
-To judge the flat hold round without waiting for top-22, the committed
-``flow/eco_hold.tcl`` ran by hand (6 threads) on top-21's swap-round
+To judge the flat hold round without waiting for top-22, ``flow/eco_hold.tcl``
+as committed at 55b0694 ran by hand (6 threads) on top-21's swap-round
 database with the list made from top-21's sign-off outputs (above). It took
 the 36 view endpoints and 504 list pins (two left without setup room at
 SS, among them ``u_loader.side_data[1][104]_reg/D`` at 57 ps), put in 581

@@ -28,7 +28,9 @@ and the top in top-21 (`build/signoff/rse_top_21`). What is still open:
   been built to its end from a clean checkout, and no single `make signoff` has run on every level.
 - `signoff/pending` lists each open item with its figure.
 
-The figures below name their runs. Commit of this table: see the twelfth pass record.
+The figures below name their runs. The table was brought up to date in the twelfth pass, whose
+record names the commit that each run was made from (top-22 at d558850, r12 and top-21h at
+55b0694).
 
 **RTL freeze** is declared at commit 747ebec. After it an RTL change needs a reason from a report,
 a review or a failing test, written in its commit and in `runs/`.
