@@ -312,5 +312,6 @@ What was not run
 - Flat timing after any of the cures above; the shift study's figures
   come from derates in a timing session, not from a layout.
 
-CI (``.ci/run`` in a clean clone with an empty HOME, on 6 cores) passed on
-577aefb in about 14 minutes and on e1e6e89 in about 20.
+CI (``.ci/run`` in a clean clone with an empty HOME) passed on 577aefb in
+about 14 minutes and on e1e6e89 in about 20 (6 cores each), and on 84e42cf
+in about 14 (11 cores).
