@@ -39,7 +39,8 @@ slave and forwards the result on ``s_axi_aclk``. The fabric side of the
 AXI4-Lite interface must be clocked from ``s_axi_aclk`` and not from a divider
 of its own, because only the forwarded clock carries the engine's divider
 phase. ``s_axi_aclk`` stops while both resets are asserted and runs in every
-other case.
+other case. It is held low from at most 8 cycles of ``clk`` after both resets
+are sampled low, and rises again 3 cycles after either is sampled high.
 
 ``scan_clk`` is the test clock, 100 MHz in scan shift. With ``test_mode``
 high it clocks every register of the engine, including the AXI domain, and
@@ -70,8 +71,8 @@ Reset              Minimum length       Notes
 =================  ===================  ===========================================================
 ``rst_n``          16 ``clk`` cycles    Core reset. Both links restart at a packet boundary after it.
 ``s_axi_aresetn``  16 ``clk`` cycles    AXI4-Lite reset. The core runs on.
-Both               16 ``clk`` cycles    The AXI domain stays in reset for four more edges of
-                                        ``s_axi_aclk`` after both are released.
+Both               16 ``clk`` cycles    The AXI domain stays in reset for at least four edges
+                                        of ``s_axi_aclk`` after the clock restarts.
 =================  ===================  ===========================================================
 
 Both resets are active low and are sampled on ``clk``, so ``clk`` must run

@@ -83,9 +83,11 @@ at most 2,048 records. Records after the 2,048th are discarded up to
 
 A die is flagged for order when a beat's bank is lower than the bank of an
 earlier beat of the die, or when a beat holds a record of a bank other than
-the beat's bank. Such records are kept in the run of the die's current bank
-(the highest bank seen so far). Because their own bank field differs from the
-run's bank, they are never covered and count as residual for every candidate.
+the beat's bank. Such a beat's records are kept in the run of the die's
+current bank (the highest beat bank seen so far). A record whose bank differs
+from the run's bank is never covered and counts as residual for every
+candidate, in that run's result word. One whose bank equals the run's bank is
+scored as usual. Beats after the 2,048th record still set the order flag.
 
 Candidate link
 --------------
@@ -116,7 +118,9 @@ Bits        Field                Meaning
 
 A set whose ``cand_last`` comes before beat ``64 * NUM_CANDIDATES - 1``, or
 that runs past it, is flagged for set length. A short set leaves the rest of
-its table unwritten (words of an earlier set remain). A long set's extra beats
+its table unwritten (words of an earlier set remain), and every beat that it
+sent is written. After a short set of odd length, the next set's first beat
+can wait one cycle in the engine, which ``cand_ready`` may show. A long set's extra beats
 are accepted and discarded up to ``cand_last``. The k-th die on the fail link
 since reset is scored with the k-th candidate set.
 
@@ -136,9 +140,9 @@ The winner is the candidate with the lowest key ``{residual total != 0, cost}``.
 Equal keys go to the lower candidate index. The die is repairable when the
 winner's residual total is zero and the die has no error flag. The weights
 that score a die are the ``WEIGHTS`` register's value at one moment between
-the die's acceptance and its summary. A die is scored with one value
-throughout; a write while a die is in flight applies to that die or to the
-next, never to part of one.
+the acceptance of the die's last beat and its summary. A die is scored with
+one value throughout; a write while a die is in flight applies to that die or
+to the next, never to part of one.
 
 Result link
 -----------
@@ -154,7 +158,7 @@ Bits        Field              Meaning
 [15:0]      cost               Winner's cost
 [27:16]     residual           Winner's residual total
 [31:28]     winner             Winner's candidate index, 0 to 11
-[47:32]     banks              Bank-present mask of the die
+[47:32]     banks              Bank-present mask, the banks that have a run of kept records
 [48]        repairable         1 when the die is repairable
 [49]        overflow           More than 2,048 records
 [50]        order              Banks out of order or mixed in a beat
@@ -184,10 +188,13 @@ Registers
 Every register is 32 bits and lives in the core clock domain. The AXI side
 reads them over a synchronous path (the AXI clock is derived from the core
 clock), so reads never wait on the core, also during a core reset. Writes are applied
-in the core domain before the write response is sent. A write while the core is
-in reset gets SLVERR and changes nothing. An address not in the table gets
-DECERR, for reads and writes. Writes to read-only registers are ignored with
-OKAY. Byte strobes apply to every writable field.
+in the core domain before the write response is sent. An address not in the
+table gets DECERR, for reads and writes, also during a core reset. Every other
+write while the core is in reset gets SLVERR and changes nothing. Address bits
+[1:0] are ignored. Writes to read-only registers are ignored with OKAY, and a
+read of ``MBIST_CTRL`` or ``COUNT_CLEAR`` returns 0 with OKAY. Bits that the
+table does not list read 0 and ignore writes. Byte strobes apply to every
+writable field.
 
 =======  ================  ======  ===============================================================
 Offset   Name              Access  Fields
@@ -198,26 +205,29 @@ Offset   Name              Access  Fields
                                    [4] MBIST refused
 0x010    ``WEIGHTS``       RW      [7:0] weight_row (reset 1), [15:8] weight_col (reset 1)
 0x014    ``MBIST_CTRL``    WO      [0] write 1 to request a march
-0x018    ``MBIST_SEL``     RW      [4:0] macro number for ``MBIST_RESULT``
+0x018    ``MBIST_SEL``     RW      [4:0] macro number for ``MBIST_RESULT`` (reset 0)
 0x01C    ``MBIST_RESULT``  RO      [7:0] first failing address, [8] fail, for the selected macro
 0x020    ``COUNT_CLEAR``   WO      [0] write 1 to clear the repairable-die counters
 0x024    ``DIES_IN``       RO      Dies accepted on the fail link
 0x028    ``SETS_IN``       RO      Candidate sets accepted
 0x02C    ``DIES_OUT``      RO      Result messages completed
-0x030    ``MBIST_CYCLES``  RO      Length of the last march in core cycles
+0x030    ``MBIST_CYCLES``  RO      Length in core cycles of the last march that ran to its end,
+                                   0 after a core reset
 0x040    ``REPAIRABLE0``   RO      Repairable dies won by candidate 0; candidate i at 0x040 + 4i,
                                    up to 0x06C
 =======  ================  ======  ===============================================================
 
 ``STATUS.idle`` is 1 when equal numbers of dies and candidate sets have been
 accepted, both links are at a packet boundary, and every result message has
-been sent. The counters ``DIES_IN``, ``SETS_IN``, ``DIES_OUT`` and
-``REPAIRABLE*`` are 32 bits and wrap. A core reset clears them, and a march
-keeps them. ``COUNT_CLEAR`` clears only the ``REPAIRABLE*`` counters. A die
-whose summary completes in the cycle in which a clear takes effect is counted
-after the clear, so the counter reads 1. From the AXI side this order is free,
-so a test accepts either outcome for a die that completes while a clear is in
-flight.
+been sent. A die or a candidate set is accepted, and counted, when its last
+beat is accepted. ``DIES_OUT`` and ``REPAIRABLE*`` count a die when its
+``res_last`` beat is accepted. The counters ``DIES_IN``, ``SETS_IN``,
+``DIES_OUT`` and ``REPAIRABLE*`` are 32 bits and wrap. A core reset clears
+them, and a march keeps them. ``COUNT_CLEAR`` clears only the ``REPAIRABLE*``
+counters, on the ``clk`` edge that raises the write's ``s_axi_bvalid``. A die
+whose ``res_last`` beat is accepted no earlier than two cycles before that edge
+is counted after the clear, so the counter reads 1. One accepted earlier is
+cleared with the rest.
 
 ``MBIST_RESULT`` shows the selected macro's result at most 8 core cycles after
 the ``MBIST_SEL`` write's response. The address field reads 0 for a macro that
@@ -240,13 +250,15 @@ changes nothing else. If it is
 idle, it runs March C- with a solid data background on all 32 macros at once, and
 records for each macro whether it failed and the address of its first failing
 read. It then sets ``STATUS.done``, and ``STATUS.pass`` when no macro failed,
-clears ``STATUS.running`` and releases the links. ``MBIST_CYCLES`` counts from
-the accepted request to the release. A request while a march runs is ignored.
+clears ``STATUS.running`` and releases the links. ``cand_ready`` then rises at
+most 1 cycle and ``fail_ready`` at most 4 cycles of ``clk`` after
+``STATUS.running`` falls. ``MBIST_CYCLES`` counts from the accepted request to
+the release. A request while ``STATUS.running`` is 1 is ignored.
 
 After a march the datapath restarts empty. The die sequence number, the
-counters and the MBIST results are kept. Die parity (which SRAM set and table
-a die uses) restarts at 0 in every unit. Because the march starts only when
-idle, no die or candidate set is lost.
+counters, the MBIST results, ``WEIGHTS`` and ``MBIST_SEL`` are kept. Die
+parity (which SRAM set and table a die uses) restarts at 0 in every unit.
+Because the march starts only when idle, no die or candidate set is lost.
 
 Resets
 ------
@@ -260,16 +272,19 @@ Reset               Effect
 ==================  ==========================================================================
 ``rst_n`` alone     Dies and candidate sets in flight are discarded. ``fail_ready``,
                     ``cand_ready`` and ``res_valid`` are low while the core is in reset.
-                    Counters,
-                    sequence number, MBIST results and ``WEIGHTS`` return to their reset
-                    values. AXI writes get SLVERR; reads are answered, and ``STATUS``
-                    reads 0. ``s_axi_aclk``
-                    keeps running. Both neighbours restart their links at a packet boundary.
+                    Counters, sequence number, MBIST results, ``MBIST_CYCLES``,
+                    ``WEIGHTS`` and ``MBIST_SEL`` return to their reset values. AXI
+                    writes to the registers get SLVERR. Reads are answered, and
+                    ``STATUS`` reads 0. ``s_axi_aclk`` keeps running. Both neighbours
+                    restart their links at a packet boundary.
 ``s_axi_aresetn``   The AXI slave returns to idle with no response pending; the core runs on.
 alone               ``s_axi_aclk`` keeps running.
-both                ``s_axi_aclk`` stops while both are asserted. After both are released,
-                    the AXI domain stays in reset for at least four rising edges of
-                    ``s_axi_aclk``, so it always starts in a known state.
+both                ``s_axi_aclk`` stops while both are asserted. It is held low from at
+                    most 8 cycles of ``clk`` after both are sampled low, and its next
+                    rising edge comes 3 cycles after either is sampled high. The AXI
+                    domain stays in reset for at least four rising edges of
+                    ``s_axi_aclk`` after the restart, so it always starts in a known
+                    state.
 ==================  ==========================================================================
 
 The core domain enters reset at most 8 cycles of ``clk`` after ``rst_n`` is
@@ -277,9 +292,13 @@ sampled low and leaves it at most 8 cycles after ``rst_n`` is sampled high,
 on one edge in every partition. ``fail_ready``, ``cand_ready`` and
 ``res_valid`` are low from the cycle in which the core enters reset until it
 has left it. A beat accepted before the core enters reset is discarded with
-the rest of its die. The AXI domain likewise enters and leaves reset at most 8
-cycles of ``clk`` after ``s_axi_aresetn`` changes, and its ready and valid
-outputs are low while it is in reset.
+the rest of its die. The AXI domain likewise enters reset at most 8 cycles of
+``clk`` after ``s_axi_aresetn`` is sampled low, and its ready and valid
+outputs are low while it is in reset. It leaves reset, and its ready outputs
+rise, at most 8 cycles after ``s_axi_aresetn`` is sampled high if
+``s_axi_aclk`` did not stop. If it did, the AXI domain first waits until the
+divider has run for eight cycles, and leaves reset at most 15 cycles after
+``s_axi_aresetn`` is sampled high.
 
 Timing at the ports
 -------------------

@@ -225,20 +225,30 @@ row padded to 3 cycles, and the large bank spans rows 1 to 255. The die scores
 in 15 x 3 + 255 = 300 cycles. A search over all splits of 2,048 or fewer
 records among 16 banks finds no die that takes longer.
 
-Between dies a gap opens only when the last run is shorter than the time from
-its start to the next die's first row. That time is the grant through the top
-and the capture, about 3 cycles (estimate), plus the six cycles of the
-prefetch. The same die turned round (the 2,033-record bank first and the 15
-one-record banks last) also scores in 300 cycles but ends with a 3-cycle run,
-so it is followed by a gap of about 6 cycles. No die therefore takes more than
-about 306 cycles (estimate), and a die whose last run is 9 cycles or longer
-adds no gap at all.
+A gap opens between dies when the last run is shorter than the time from its
+start to the next die's first row. That time is 13 cycles, the grant through
+the top and the capture (7 cycles) and the six cycles of the prefetch. The
+same die turned round (the 2,033-record bank first and the 15 one-record banks
+last) also scores in 300 cycles but ends with a 3-cycle run, so it is followed
+by a gap of 10 cycles. A die whose last run is 13 cycles or longer adds no
+such gap.
 
-The other streams are shorter. Capture of the next die overlaps scoring and
-takes at most 270 beats, since each of the 16 banks can leave at most 7 slots
-of its last beat empty (256 + 14). A candidate set takes 192 cycles. The
-sustained rate is thus one die per 306 cycles or better (estimate) against the
-target of 320. The testbench's sustained workload measures this figure.
+Capture of the next die overlaps scoring and takes at most 270 beats, since
+each of the 16 banks can leave at most 7 slots of its last beat empty
+(256 + 14). A candidate set takes 192 cycles. A gap also opens when the next
+die's capture, which can start only after the die before the current one has
+been read, takes longer than the current die's scoring. Die k+1 goes into the
+capture set of die k-1, which is freed by die k-1's last read shortly before
+die k's first row, and its own first row comes about 20 cycles after its last
+beat. A 270-beat die that follows a die that scores in 256 cycles thus starts
+(sends its first row) about 285 cycles after it. For full dies two summaries
+can therefore be up to 285 + 300 - 256 = 329 cycles apart, when the worst die
+above follows a die of one bank.
+
+The 320-cycle target is the sustained rate. With full dies the capture allows
+a die every 285 cycles or better, and the scoring with its gaps one every 310
+cycles or better, which the turned-round die sets, so both stay within the
+target. The testbench's sustained workload measures the rate.
 
 Memories and MBIST
 ------------------

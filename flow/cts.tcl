@@ -519,6 +519,58 @@ if {$level eq "rse_top"} {
   # Each partition's clock pin goes to the mean arrival of the top registers
   # on its data pins less the largest insertion in the partition's view. Pins
   # more than 30 ps ahead of that get delay buffers.
+  #
+  # Flat timing at FF reads hold on the crossings 7 to 14 ps worse than the
+  # views do: out of the capture (11.7 ps on the worst ten pins of top-21)
+  # and into u_lane2 and u_lane3 (8.3 and 7.2 ps). A flat session on top-21
+  # with the capture's clock 12 ps later and those two lanes' 8 ps earlier
+  # left 17 endpoints under 0 ps of hold where there were 405, with setup at
+  # SS unchanged, so the pins are moved by these offsets (ps at FF) after
+  # they are placed. This session reads the slow corner, where a buffer
+  # takes 1.7 to 2.0 times its delay at FF in the kit's tables, so the
+  # offsets are taken at 1.8 times.
+  set pin_offsets [dict create u_capture 12 u_lane2 -8 u_lane3 -8]
+  set offset_scale 1.8
+  set shift_masters {}
+  foreach size {x2 x3 x4 x4f x5 x6f x8 x10 x12 x12f x16f} {
+    foreach flavor {R L SL} {
+      set candidate [[ord::get_db] findMaster BUF${size}_ASAP7_75t_$flavor]
+      if {$candidate ne "NULL"} {
+        lappend shift_masters $candidate
+      }
+    }
+  }
+
+  # Move a clock pin by an offset: a later pin gets one more delay buffer,
+  # an earlier one a faster last delay buffer, and of the buffer masters
+  # tried the one nearest the wanted arrival stays
+  proc shift_pin {iterm offset prefix} {
+    set start [arrival $iterm]
+    set wanted [expr {$start + $offset}]
+    if {$offset > 0} {
+      delay_pin $iterm $prefix
+    }
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match ${prefix}_* [$buffer getName]]} {
+      puts [format "CTS: %s has no delay buffer to move it %.1f ps earlier" [pin_name $iterm] [expr {-$offset}]]
+      return
+    }
+    set best [$buffer getMaster]
+    set best_error inf
+    foreach candidate $::shift_masters {
+      $buffer swapMaster $candidate
+      estimate_parasitics -placement
+      set error [expr {abs([arrival $iterm] - $wanted)}]
+      if {$error < $best_error} {
+        set best $candidate
+        set best_error $error
+      }
+    }
+    $buffer swapMaster $best
+    estimate_parasitics -placement
+    puts [format "CTS: %s moved from %.1f to %.1f ps (wanted %.1f ps), %s %s" [pin_name $iterm] $start \
+      [arrival $iterm] $wanted [$buffer getName] [$best getName]]
+  }
   set_case_analysis 0 [get_ports test_mode]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -543,6 +595,9 @@ if {$level eq "rse_top"} {
     set added [delay_to_target $clock_pin [expr {$target - 15}] clkdelay_$name]
     puts [format "CTS: %s clock pin at %.1f ps, target %.1f ps from %d registers, %d delay buffers" $name \
       [arrival $clock_pin] $target [llength $registers] $added]
+    if {[dict exists $pin_offsets $name]} {
+      shift_pin $clock_pin [expr {$offset_scale * [dict get $pin_offsets $name]}] clkdelay_$name
+    }
   }
   unset_case_analysis [get_ports test_mode]
   report_groups $groups balanced

@@ -25,11 +25,12 @@ WINNER_SLOTS = 12
 
 
 class Die:
-    def __init__(self, beats, words, set_length=None, extra=None):
+    def __init__(self, beats, words, set_length=None, extra=None, last_word=False):
         self.beats = beats
         self.words = words
         self.set_length = set_length
         self.extra = extra
+        self.last_word = last_word
 
 
 class Builder:
@@ -349,6 +350,45 @@ def max_cost_die(builder):
     return builder.die({bank: 16 for bank in range(16)}, rows=8, cols=8, singles=0, full=[3, 8, 11])
 
 
+def blank_die(builder):
+    """An empty die whose set has no valid spare."""
+    blank = m.make_word([0] * m.SPARES, [0] * m.SPARES, 0x00, 0x00)
+    return Die(builder.pack([], []), {position: blank for position in m.set_order(builder.num_candidates)})
+
+
+def last_word_die(builder, length, first_row, first_col):
+    """Five records in the bank of a short set's last beat, one beat with
+    fail_last. Only that beat's word has valid spares (rows first_row to
+    first_row + 4). The set's other words hold the same rows and columns
+    without valid bits."""
+    lane, bank, candidate = m.set_position(length - 1, builder.num_candidates)
+    rows = [first_row + i for i in range(5)]
+    cols = [first_col + i for i in range(5)]
+    records = [m.make_record(bank, row, col, 1) for row, col in zip(rows, cols)]
+    decoy = m.make_word(rows + [0] * 3, cols + [0] * 3, 0x00, 0x00)
+    words = {position: decoy for position in m.set_order(builder.num_candidates)}
+    words[(lane, bank, candidate)] = m.make_word(rows + [0] * 3, [0] * m.SPARES, 0x1F, 0x00)
+    beats = [(m.make_beat(records + [0] * 3), True)]
+    return Die(beats, words, set_length=length, last_word=True)
+
+
+def check_last_word(engine, pending, stale, length, verdict, weights):
+    """A last_word_die's verdict depends on its set's last word. That word's
+    candidate alone repairs the die, and the summary changes when the word of
+    the earlier set (stale) is put in its place."""
+    lane, bank, candidate = m.set_position(length - 1, engine.num_candidates)
+    index = lane * engine.num_candidates + candidate
+    repaired = [n for n, score in enumerate(verdict.scores) if score.residual == 0]
+    if repaired != [index] or verdict.winner != index:
+        raise ValueError("set of %d beats: candidates %s repair its die, only %d expected" % (length, repaired, index))
+    die, table, set_length, sequence = pending
+    table = dict(table)
+    table[(lane, bank, candidate)] = stale[(lane, bank, candidate)]
+    dropped = engine.score((die, table, set_length, sequence), weights)
+    if dropped.summary == verdict.summary:
+        raise ValueError("set of %d beats: the summary does not show its last word" % length)
+
+
 # Cases
 
 class Case:
@@ -369,9 +409,12 @@ class Case:
         exp_lines = []
         for die in self.dies:
             set_beats = self.builder.set_of(die)
+            stale = dict(engine.tables[engine.parity])
             pending = engine.accept(die.beats, set_beats)
             verdict_a = engine.score(pending, self.weights_a)
             verdict_b = engine.score(pending, self.weights_b)
+            if die.last_word:
+                check_last_word(engine, pending, stale, len(set_beats), verdict_a, self.weights_a)
             engine.report(verdict_a)
             for data, last in die.beats:
                 fail_lines.append("%d%0128x" % (last, data))
@@ -470,6 +513,27 @@ def case_overflow(seed):
     short.set_length = 100
     case.add(short)
     case.add(b.small_die())
+    return [case]
+
+
+def case_short_sets(seed):
+    """Short sets, each followed by a full set. The bench sends each pair only
+    when both tables are free. Odd lengths end on the west side, and 2 is the
+    even control. The extra die before 33 moves the later pairs to the other
+    table."""
+    b = Builder(seed)
+    case = Case("short_sets", b)
+    case.add(blank_die(b))
+    case.add(blank_die(b))
+    pairs = [(1, "small"), (3, "random"), (5, "small"), None, (33, "small"), (63, "worst"), (191, "small"),
+             (2, "small")]
+    for number, pair in enumerate(pairs):
+        if pair is None:
+            case.add(b.small_die())
+            continue
+        length, kind = pair
+        case.add(last_word_die(b, length, 0x300 + 0x10 * number, 0x30 + 0x10 * number))
+        case.add(b.small_die() if kind == "small" else b.full_die(kind))
     return [case]
 
 
@@ -578,6 +642,7 @@ def build_all():
     cases += case_registers(110)
     cases += case_resets(111)
     cases += case_reset_sweep(112)
+    cases += case_short_sets(113)
     return cases
 
 

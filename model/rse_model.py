@@ -414,6 +414,16 @@ def self_test():
     check("stale repairable", third.repairable, False)
     check("first pending", engine.score(first, (1, 1)).winner, 11)
 
+    # A one-beat set writes its word, and the words of set 0 stay behind it
+    engine = Engine()
+    engine.accept(_die([[]]), _full_set({}))
+    engine.accept(_die([[]]), _full_set({}))
+    records = [make_record(0, 0x300 + i, 0x30 + i, 1) for i in range(5)]
+    one = [(make_word([0x300 + i for i in range(5)] + [0] * 3, [0] * 8, 0x1F, 0x00), True)]
+    verdict = engine.score(engine.accept(_die([records]), one), (1, 1))
+    check("one-beat set summary", verdict.summary, 0x0028_0001_0000_0005)
+    check("one-beat set bank 0", verdict.message()[1][0], 0x1F00)
+
     return failures
 
 

@@ -244,9 +244,11 @@ module rse_tb;
 
   int die_accept_cycle [MAX_DIES];
   int set_accept_cycle [MAX_DIES];
+  bit set_at_once [MAX_DIES];
   int summary_cycle [MAX_DIES];
   int exp_die;
   int exp_beat;
+  logic [64:0] result_got [MAX_DIES][9];
   bit allow_a;
   bit allow_b;
   int seq_base;
@@ -338,6 +340,9 @@ module rse_tb;
     cand_beat_in_set = 0;
     exp_die = 0;
     exp_beat = 0;
+    for (int i = 0; i < MAX_DIES; i++) begin
+      set_at_once[i] = 1'b0;
+    end
     fail_limit = fail_upto;
     cand_limit = cand_upto;
     fail_run = 1'b1;
@@ -392,6 +397,8 @@ module rse_tb;
   end
 
   // Candidate sender
+  bit last_fired;
+
   initial begin
     cand_valid = 1'b0;
     cand_last = 1'b0;
@@ -403,11 +410,13 @@ module rse_tb;
     cand_gap = 0;
     cand_run = 1'b0;
     cand_fire = 1'b0;
+    last_fired = 1'b0;
     forever begin
       @(posedge clk);
       if (cand_fire) begin
         if (cand_beat_in_set == 0) begin
           set_accept_cycle[cand_set] = cycle;
+          set_at_once[cand_set] = last_fired;
         end
         cand_beat_in_set++;
         if (cand_mem[cand_ptr][256]) begin
@@ -417,6 +426,7 @@ module rse_tb;
         end
         cand_ptr++;
       end
+      last_fired = cand_fire && cand_last;
       #(drive_delay);
       if (!cand_run) begin
         cand_valid = 1'b0;
@@ -467,6 +477,45 @@ module rse_tb;
     return value;
   endfunction
 
+  // Fields of a result beat that differ from the expected beat
+  function automatic string field_difference(input string text, input string name, input int want, input int got,
+                                             input bit hex);
+    string item;
+    if (want == got) return text;
+    item = hex ? $sformatf("%s %h, expected %h", name, got, want) : $sformatf("%s %0d, expected %0d", name, got, want);
+    return text == "" ? item : {text, "; ", item};
+  endfunction
+
+  function automatic string beat_difference(input int beat, input logic [64:0] want, input logic [64:0] got);
+    string text;
+    text = field_difference("", "res_last", int'(want[64]), int'(got[64]), 1'b0);
+    if (beat == 0) begin
+      text = field_difference(text, "sequence", int'(want[63:52]), int'(got[63:52]), 1'b0);
+      text = field_difference(text, "set length flag", int'(want[51]), int'(got[51]), 1'b0);
+      text = field_difference(text, "order flag", int'(want[50]), int'(got[50]), 1'b0);
+      text = field_difference(text, "overflow flag", int'(want[49]), int'(got[49]), 1'b0);
+      text = field_difference(text, "repairable", int'(want[48]), int'(got[48]), 1'b0);
+      text = field_difference(text, "bank mask", int'(want[47:32]), int'(got[47:32]), 1'b1);
+      text = field_difference(text, "winner", int'(want[31:28]), int'(got[31:28]), 1'b0);
+      text = field_difference(text, "residual", int'(want[27:16]), int'(got[27:16]), 1'b0);
+      text = field_difference(text, "cost", int'(want[15:0]), int'(got[15:0]), 1'b0);
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        string bank;
+        bank = $sformatf("bank %0d", 2 * (beat - 1) + half);
+        text = field_difference(text, {bank, " residual"}, int'(want[32 * half + 16 +: 12]),
+                                int'(got[32 * half + 16 +: 12]), 1'b0);
+        text = field_difference(text, {bank, " rows used"}, int'(want[32 * half + 8 +: 8]),
+                                int'(got[32 * half + 8 +: 8]), 1'b1);
+        text = field_difference(text, {bank, " columns used"}, int'(want[32 * half +: 8]),
+                                int'(got[32 * half +: 8]), 1'b1);
+        text = field_difference(text, {bank, " bits 31:28"}, int'(want[32 * half + 28 +: 4]),
+                                int'(got[32 * half + 28 +: 4]), 1'b1);
+      end
+    end
+    return text;
+  endfunction
+
   // Result monitor
   logic        hold_valid;
   logic        hold_last;
@@ -494,10 +543,12 @@ module rse_tb;
     want_b = expected_beat(exp_die, exp_beat, 1'b1);
     match_a = allow_a && got == want_a;
     match_b = allow_b && got == want_b;
+    result_got[exp_die][exp_beat] = got;
     if (!match_a && !match_b) begin
-      bench_fail($sformatf("case %s die %0d beat %0d: expected %h%s, got %h", case_name, exp_die, exp_beat,
+      bench_fail($sformatf("case %s die %0d beat %0d: expected %h%s, got %h (%s)", case_name, exp_die, exp_beat,
                            allow_a ? want_a : want_b,
-                           allow_a && allow_b && want_a != want_b ? $sformatf(" or %h", want_b) : "", got));
+                           allow_a && allow_b && want_a != want_b ? $sformatf(" or %h", want_b) : "", got,
+                           beat_difference(exp_beat, allow_a ? want_a : want_b, got)));
     end
     allow_a = match_a;
     allow_b = match_b;
@@ -1582,6 +1633,94 @@ module rse_tb;
     check_model_counts("shared_rows");
   endtask
 
+  // Short sets followed at once by a full set
+  // Each short set is released with the full set behind it only when every
+  // earlier die is reported, so both tables are free and the full set's first
+  // beat is accepted in the cycle after cand_last. A set of odd length ends on
+  // the west side. The case covers each short set's die by the set's last
+  // word alone, so a word left unwritten changes the winner.
+  function automatic int set_length(input int set);
+    int found;
+    int start;
+    found = 0;
+    start = 0;
+    for (int i = 0; i < case_set_beats; i++) begin
+      if (cand_mem[i][256]) begin
+        if (found == set) return i + 1 - start;
+        found++;
+        start = i + 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic check_short_set(input int die, input int length);
+    int side;
+    int pair;
+    int lane;
+    int bank;
+    int candidate;
+    logic [64:0] summary;
+    logic [27:0] word;
+    side = (length - 1) % 2;
+    pair = (length - 1) / 2;
+    candidate = pair % NUM_CANDIDATES;
+    lane = 2 * side + pair / NUM_CANDIDATES % 2;
+    bank = pair / NUM_CANDIDATES / 2;
+    summary = result_got[die][0];
+    word = result_got[die][1 + bank / 2][32 * (bank % 2) +: 28];
+    $display("set %0d of %0d beats, next set %s: winner %0d, cost %0d, residual %0d, bank %0d rows used %h", die,
+             length, set_at_once[die + 1] ? "at once" : "later", summary[31:28], summary[15:0], summary[27:16], bank,
+             word[15:8]);
+    if (!set_at_once[die + 1]) begin
+      bench_fail($sformatf("set %0d did not follow set %0d of %0d beats in the cycle after cand_last", die + 1,
+                           die, length));
+    end
+    if (!summary[51] || summary[48]) begin
+      bench_fail($sformatf("die %0d with a set of %0d beats: set length flag %b, repairable %b", die, length,
+                           summary[51], summary[48]));
+    end
+    if (int'(summary[31:28]) != lane * NUM_CANDIDATES + candidate || summary[27:16] != 0 || word[27:16] != 0
+        || word[15:8] != 8'h1F) begin
+      bench_fail($sformatf("die %0d with a set of %0d beats is not repaired by the set's last word", die, length));
+    end
+  endtask
+
+  task automatic run_short_sets();
+    int die;
+    int length;
+    int shorts;
+    start_case("short_sets", 0, 0);
+    die = 0;
+    shorts = 0;
+    while (die < case_dies) begin
+      length = set_length(die);
+      if (length < 64 * NUM_CANDIDATES && die + 1 < case_dies) begin
+        wait_dies_reported(die, 4000);
+        fail_limit = die + 2;
+        cand_limit = die + 2;
+        wait_dies_reported(die + 1, 4000);
+        check_short_set(die, length);
+        shorts++;
+        die += 2;
+      end else begin
+        fail_limit = die + 1;
+        cand_limit = die + 1;
+        die++;
+      end
+    end
+    if (shorts == 0) bench_fail("case short_sets has no short set");
+    wait_case_done(4000);
+    check_quiet("short_sets");
+    check_model_counts("short_sets");
+  endtask
+
+  task automatic run_overflow();
+    run_directed("overflow", 20000);
+    clear_counts();
+    run_short_sets();
+  endtask
+
   task automatic run_backpressure();
     int dies;
     start_case("burst", 0, 0);
@@ -1833,7 +1972,7 @@ module rse_tb;
     else if (test_name == "mbist_fault") run_mbist_fault();
     else if (test_name == "resets") run_resets();
     else if (test_name == "banks") run_banks();
-    else if (test_name == "overflow") run_directed("overflow", 20000);
+    else if (test_name == "overflow") run_overflow();
     else if (test_name == "backpressure") run_backpressure();
     else if (test_name == "march") run_march();
     else if (test_name == "weights") run_weights();

@@ -122,8 +122,12 @@ module rse_top_loader
   // Beat position
   // Beat n goes to side n mod 2, and the pair n div 2 steps through
   // candidate, lane of the pair and bank, in that order.
+  // A side sends a word's high half in the cycle after its low half, so a
+  // beat waits while its side still has a high half to send. Within a set the
+  // sides alternate and this never holds; it holds after a set of odd length
+  // whose next set follows at once, and costs one cycle then.
   assign beat_last = head_beat[TAB_USED_W];
-  assign consume = head_valid & (in_set | ~table_busy[parity]);
+  assign consume = head_valid & (in_set | ~table_busy[parity]) & ~high_pending[side];
   assign write_beat = consume & ~overrun;
   assign set_end = consume & beat_last;
   assign at_end = side & (candidate == 2'(NUM_CANDIDATES - 1)) & pair_lane & (bank == 4'd15);

@@ -45,7 +45,7 @@ estimate. r12 is this pass's sign-off of the lane and the capture.
 | Setup and hold, every mode, slow and fast corners, extracted | >= 0 | lane: setup +23.1 ps, hold +5.9 ps; capture: setup +114.1 ps, hold +5.9 ps; top: setup +6.8 ps, hold +0.13 ps (FF), +5.6 ps (TT), +11.5 ps (SS) | r12 (lane, capture), top-21 | met at each level |
 | Flat timing across both levels | >= 0 in every mode | setup passes in every mode; hold -12.0 ps at FF in func, mbist and shift (TNS -1,245 ps), from the capture's outputs into `lane_bc_word`, out of `u_lane0`, into `u_lane2` and `u_lane3`, and through `u_lane1`'s feedthrough | top-21 with l5 and c7 (`scripts/flat_timing.py`) | missed |
 | Partition port budgets | each partition's constraints | 65 misses over the engine's six sessions: the lanes' station, far-input and far-output budgets, the capture's fail-input and broadcast budgets (Partition interfaces, port budgets) | top-21 with l5 and c7 | missed |
-| Sustained throughput | <= 320 cycles per die | 281 cycles per die average, worst gap 318 | bench `+test=workload` (r12) | met |
+| Sustained throughput | <= 320 cycles per die | 281 cycles per die average, worst gap 318, over the workload's own dies (for full dies the gap can reach 329, Engine specification, Throughput) | bench `+test=workload` (r12) | met |
 | MBIST march, all 32 macros | < 6,000 cycles | 2,626 cycles; on the final netlists with one fault per SRAM kind, each reported at its macro and first failing address | bench `+test=mbist` (r12), `scripts/mbist_gates.py` on top-21 | met |
 | SRAM path margin (requirement 8) | 25 ps beyond uncertainty | 130.5 ps flat (capture), lane 191.8 ps | top-21 with l5 and c7 | met |
 | Cells as placed (placement stage) | about 120,000 | lane 18,119 (x4), capture 23,919, top 20,565: 116,960 in all; final: lane 22,753, capture 30,526, top 39,982 | `scripts/check_targets.py` on l5, c7, top-21 | met as placed |
