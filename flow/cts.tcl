@@ -525,10 +525,11 @@ if {$level eq "rse_top"} {
   # and into u_lane2 and u_lane3 (8.3 and 7.2 ps). A flat session on top-21
   # with the capture's clock 12 ps later and those two lanes' 8 ps earlier
   # left 17 endpoints under 0 ps of hold where there were 405, with setup at
-  # SS unchanged, so the pins are moved by these offsets (ps at FF) after
-  # they are placed. This session reads the slow corner, where a buffer
-  # takes 1.7 to 2.0 times its delay at FF in the kit's tables, so the
-  # offsets are taken at 1.8 times.
+  # SS unchanged. Those three pins are therefore placed at their target less
+  # 15 ps plus these offsets (ps at FF), where the others come 15 to 30 ps
+  # ahead of the target. This session reads the slow corner, at which a
+  # buffer takes 1.7 to 2.0 times its delay at FF in the kit's tables, so
+  # the offsets are taken at 1.8 times.
   set pin_offsets [dict create u_capture 12 u_lane2 -8 u_lane3 -8]
   set offset_scale 1.8
   set shift_masters {}
@@ -541,36 +542,72 @@ if {$level eq "rse_top"} {
     }
   }
 
-  # Move a clock pin by an offset: a later pin gets one more delay buffer,
-  # an earlier one a faster last delay buffer, and of the buffer masters
-  # tried the one nearest the wanted arrival stays
-  proc shift_pin {iterm offset prefix} {
+  # Bring a clock pin to a wanted arrival. Where it comes late, its own
+  # delay buffers are taken out and it moves up the buffer chain that feeds
+  # it, as long as the net it leaves keeps other sinks. Delay buffers then
+  # bring it up to the wanted arrival, and the last one takes the buffer
+  # master that comes nearest.
+  proc place_pin {iterm wanted prefix} {
     set start [arrival $iterm]
-    set wanted [expr {$start + $offset}]
-    if {$offset > 0} {
+    for {set step 0} {$step < 20 && [arrival $iterm] > $wanted} {incr step} {
+      set net [$iterm getNet]
+      if {[$net getFirstOutput] eq "NULL"} {
+        break
+      }
+      set driver [[$net getFirstOutput] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set input [[$driver findITerm A] getNet]
+      if {[string match ${prefix}_* [$driver getName]]} {
+        $iterm disconnect
+        $iterm connect $input
+        [$driver findITerm A] disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+      } elseif {[llength [$net getITerms]] > 2} {
+        $iterm disconnect
+        $iterm connect $input
+      } else {
+        break
+      }
+      estimate_parasitics -placement
+    }
+    set without_last inf
+    for {set added 0} {[arrival $iterm] < $wanted && $added < 40} {incr added} {
+      set without_last [expr {abs([arrival $iterm] - $wanted)}]
       delay_pin $iterm $prefix
     }
     set buffer [[[$iterm getNet] getFirstOutput] getInst]
-    if {![string match ${prefix}_* [$buffer getName]]} {
-      puts [format "CTS: %s has no delay buffer to move it %.1f ps earlier" [pin_name $iterm] [expr {-$offset}]]
-      return
-    }
-    set best [$buffer getMaster]
-    set best_error inf
-    foreach candidate $::shift_masters {
-      $buffer swapMaster $candidate
-      estimate_parasitics -placement
-      set error [expr {abs([arrival $iterm] - $wanted)}]
-      if {$error < $best_error} {
-        set best $candidate
-        set best_error $error
+    if {$added > 0} {
+      set best [$buffer getMaster]
+      set best_error inf
+      foreach candidate $::shift_masters {
+        $buffer swapMaster $candidate
+        estimate_parasitics -placement
+        set error [expr {abs([arrival $iterm] - $wanted)}]
+        if {$error < $best_error} {
+          set best $candidate
+          set best_error $error
+        }
       }
+      $buffer swapMaster $best
+      # A last buffer that overshoots by more than the pin missed without it
+      # is taken out again
+      if {$without_last < $best_error} {
+        set net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set buffer [[[$iterm getNet] getFirstOutput] getInst]
+      }
+      estimate_parasitics -placement
     }
-    $buffer swapMaster $best
-    estimate_parasitics -placement
-    puts [format "CTS: %s moved from %.1f to %.1f ps (wanted %.1f ps), %s %s" [pin_name $iterm] $start \
-      [arrival $iterm] $wanted [$buffer getName] [$best getName]]
+    puts [format "CTS: %s moved from %.1f to %.1f ps (wanted %.1f ps), driven by %s %s" [pin_name $iterm] $start \
+      [arrival $iterm] $wanted [$buffer getName] [[$buffer getMaster] getName]]
   }
+
   set_case_analysis 0 [get_ports test_mode]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -596,7 +633,7 @@ if {$level eq "rse_top"} {
     puts [format "CTS: %s clock pin at %.1f ps, target %.1f ps from %d registers, %d delay buffers" $name \
       [arrival $clock_pin] $target [llength $registers] $added]
     if {[dict exists $pin_offsets $name]} {
-      shift_pin $clock_pin [expr {$offset_scale * [dict get $pin_offsets $name]}] clkdelay_$name
+      place_pin $clock_pin [expr {$target - 15 + $offset_scale * [dict get $pin_offsets $name]}] clkdelay_$name
     }
   }
   unset_case_analysis [get_ports test_mode]
