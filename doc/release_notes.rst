@@ -11,9 +11,9 @@ are not met:
 - Flat timing across the levels misses hold at FF, and the top does not meet
   the partitions' port budgets (``signoff/pending``).
 - The top has not been built to its end from a clean checkout, so no single
-  ``make signoff`` has run on every level. Its tree stage is repeatable since
-  the twelfth pass, but the top built from it (top-22) was stopped in its
-  last ECO's detailed routing.
+  ``make signoff`` has run on every level. The top at the current RTL
+  (top-23, with the changed candidate loader) routed clean and then stopped
+  in its last ECO's detailed routing.
 
 ``signoff run --release`` was not run, since an open item fails it.
 
@@ -21,9 +21,11 @@ What is signed off
 ------------------
 
 Each level has passed sign-off on its own run, named in the README's table:
-the lane and the capture in r12 (the databases of l5 and c7, which a clean
-checkout rebuilt byte for byte in the ninth pass), and the top in top-21,
-built on top-14's routed database. The RTL is frozen at commit 747ebec.
+the lane and the capture in r13 (rebuilt from an empty build folder, with the
+figures of l5 and c7), and the top in top-21, built on top-14's routed
+database at the RTL before the candidate loader's change. The RTL is frozen
+at commit 747ebec, and the loader's change after it has a failing test as
+its reason.
 
 What the hand-off holds
 -----------------------

@@ -628,6 +628,17 @@ def case_reset_sweep(seed):
     return [case]
 
 
+def case_fault_rows(seed):
+    """Two dies of one beat, eight bank-0 records each, that every candidate
+    repairs. Each fills row 0 of the eight SRAMs of its set and no other row."""
+    b = Builder(seed)
+    case = Case("fault_rows", b)
+    everyone = list(range(m.winners(b.num_candidates)))
+    for _ in range(2):
+        case.add(b.die({0: m.SLOTS}, full=everyone))
+    return [case]
+
+
 def build_all():
     cases = []
     cases += case_workload(101)
@@ -643,6 +654,7 @@ def build_all():
     cases += case_resets(111)
     cases += case_reset_sweep(112)
     cases += case_short_sets(113)
+    cases += case_fault_rows(114)
     return cases
 
 

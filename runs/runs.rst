@@ -81,9 +81,14 @@ r12      rse_capture  sign-off    +114.1    0         +5.9       0            0 
 top-22   rse_top      route       -19.5     -94.4     -12.2      0            0        repeatable tree stage, 9 iterations
 top-22   rse_top      last ECO    n/r       n/r       n/r        n/r          3,622    DRT-1231, restarted router stopped
 top-21h  rse_top      last hold   n/r       n/r       n/r        n/r          2,035    581 buffers from the flat list, stopped
+r13      rse_lane     sign-off    +23.1     0         +5.9       0            0        22,753, SIGNOFF PASS, rebuilt from empty
+r13      rse_capture  sign-off    +114.1    0         +5.9       0            0        30,526, SIGNOFF PASS, rebuilt from empty
+top-23   rse_top      global rt.  -32.8     -63.5     -17.4      0            n/r      changed loader, clock pins placed
+top-23   rse_top      route       +0.9      0         -21.0      0            0        17 iterations, 93 min, 16.8 GB
+top-23   rse_top      last ECO    n/r       n/r       n/r        n/r          439      387 hold buffers; DRT-1231, restart held
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full
 pass, Second pass, Third pass, Fourth pass, Fifth pass, Sixth pass,
-Seventh pass, Eighth pass, Ninth pass, Tenth pass, Eleventh pass and
-Twelfth pass, and MBIST march.
+Seventh pass, Eighth pass, Ninth pass, Tenth pass, Eleventh pass,
+Twelfth pass and Thirteenth pass, and MBIST march.

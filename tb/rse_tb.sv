@@ -1336,6 +1336,33 @@ module rse_tb;
     release_all();
     wait_case_done(6000);
     check_quiet("after the faulty march");
+    fault_outside_rows();
+  endtask
+
+  // Faults outside a die's rows
+  // Each die of fault_rows puts its eight records in row 0 of the SRAMs of its
+  // set. A bank bit stuck at 1 at every one-hot address of every capture SRAM
+  // must leave every result as the model has it, while an address path that
+  // inverts a bit would store and read a record in a faulty row.
+  task automatic fault_outside_rows();
+    for (int half = 0; half < 2; half++) begin
+      clear_faults();
+      for (int i = 0; i < 4; i++) begin
+        fault_part[i] = "u_capture";
+        fault_mem[i] = "u_sram_";
+        fault_addr[i] = 1 << (4 * half + i);
+        fault_bit[i] = REC_BANK_LSB + 3;
+        fault_value[i] = 1'b1;
+        $display("fault in every capture SRAM: bit %0d stuck at 1 at address 0x%02h", fault_bit[i],
+                 8'(fault_addr[i]));
+      end
+      fault_count = 4;
+      start_case("fault_rows", 0, 0);
+      release_all();
+      wait_case_done(2000);
+    end
+    clear_faults();
+    check_quiet("after faults outside the rows");
   endtask
 
   // Core resets swept over a short case

@@ -8,29 +8,27 @@ fail and reports it north. The design is one top (`rse_top`), one capture partit
 16 SRAMs) and four instances of one remap-lane partition (`rse_lane`, 4 SRAMs each), with MBIST on
 all 32 macros and scan.
 
-<img src="runs/pictures/rse_top_21_final.png" alt="Routed top, top-21" width="720">
+<img src="runs/pictures/rse_top_23_route.png" alt="Routed top, top-23" width="720">
 
-**Status: not yet signed off as a design.** Each level has passed sign-off on its own run: the lane
-and the capture again in this pass's r12 runs (`build/signoff/r12`, the same databases as l5 and c7),
-and the top in top-21 (`build/signoff/rse_top_21`). What is still open:
+**Status: not yet signed off as a design.** In the thirteenth pass the candidate loader was changed
+(a short set of odd length lost its last table word when the next set followed at once), and every
+level was built again by `make` from an empty build folder. The lane and the capture came out with
+their earlier figures and passed sign-off again (r13). The top at the changed RTL (top-23) was
+routed clean and was still in its last ECOs when this was written; top-21, the last top to pass
+sign-off, holds the loader as it was before the change. What is still open:
 
-- Flat timing across the levels misses hold at FF on top-21 (-12.0 ps), and the top does not meet
-  the partitions' port budgets (65 misses). The twelfth pass record (`runs/twelfth_pass.rst`) gives
-  the first attempt at the flat misses, a last hold round that repairs against flat timing: on
-  top-21 it put in 581 buffers, whose routing did not converge (2,035 markers after four
-  iterations, top-21h), so the misses are to be taken at their source, the partitions' views,
-  which read the crossing pins 7 to 14 ps better than flat timing does, or at the partitions'
-  clock pins: moving the capture's clock 12 ps later and lanes 2 and 3's 8 ps earlier leaves 91
-  endpoints under 2 ps in a flat study, against 560.
-- The top's tree stage is now repeatable (two builds by `make` gave the same databases), but the top
-  built from it (top-22) was stopped in its last ECO's detailed routing, which did not converge
-  after a pin-access error (DRT-1231). Top-21 stands on top-14's routed database, so the top has not
-  been built to its end from a clean checkout, and no single `make signoff` has run on every level.
+- The top at the current RTL: top-23's last ECO, swap and hold rounds, its sign-off and flat timing
+  across the levels. On top-21 flat timing missed hold at FF by 12.0 ps. The thirteenth pass record
+  (`runs/thirteenth_pass.rst`) gives the cause of most of that gap (the partitions' views drop
+  their 5% derates on hold checks and early clock-to-output arcs), and top-23 places the capture's
+  and two lanes' clock pins against it.
+- The top does not meet the partitions' port budgets (65 misses on top-21).
+- No single `make signoff` has run on every level.
 - `signoff/pending` lists each open item with its figure.
 
-The figures below name their runs. The table was brought up to date in the twelfth pass, whose
-record names the commit that each run was made from (top-22 at d558850, r12 and top-21h at
-55b0694).
+The figures below name their runs. r13 (lane and capture) and top-23 were made from commits
+f6a4bae and f87870f, top-21 and the twelfth pass's runs from the commits that the twelfth pass
+record names.
 
 **RTL freeze** is declared at commit 747ebec. After it an RTL change needs a reason from a report,
 a review or a failing test, written in its commit and in `runs/`.
@@ -38,27 +36,27 @@ a review or a failing test, written in its commit and in `runs/`.
 ## Targets and measured results
 
 The SRAM timing views are the kit's typical-only estimates, so every SRAM timing figure is an
-estimate. r12 is this pass's sign-off of the lane and the capture.
+estimate. r13 is the thirteenth pass's sign-off of the lane and the capture.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup and hold, every mode, slow and fast corners, extracted | >= 0 | lane: setup +23.1 ps, hold +5.9 ps; capture: setup +114.1 ps, hold +5.9 ps; top: setup +6.8 ps, hold +0.13 ps (FF), +5.6 ps (TT), +11.5 ps (SS) | r12 (lane, capture), top-21 | met at each level |
+| Setup and hold, every mode, slow and fast corners, extracted | >= 0 | lane: setup +23.1 ps, hold +5.9 ps; capture: setup +114.1 ps, hold +5.9 ps; top (loader before the change): setup +6.8 ps, hold +0.13 ps (FF), +5.6 ps (TT), +11.5 ps (SS) | r13 (lane, capture), top-21 | met at the partitions; top at the current RTL not signed off |
 | Flat timing across both levels | >= 0 in every mode | setup passes in every mode; hold -12.0 ps at FF in func, mbist and shift (TNS -1,245 ps), from the capture's outputs into `lane_bc_word`, out of `u_lane0`, into `u_lane2` and `u_lane3`, and through `u_lane1`'s feedthrough | top-21 with l5 and c7 (`scripts/flat_timing.py`) | missed |
 | Partition port budgets | each partition's constraints | 65 misses over the engine's six sessions: the lanes' station, far-input and far-output budgets, the capture's fail-input and broadcast budgets (Partition interfaces, port budgets) | top-21 with l5 and c7 | missed |
-| Sustained throughput | <= 320 cycles per die | 281 cycles per die average, worst gap 318, over the workload's own dies (for full dies the gap can reach 329, Engine specification, Throughput) | bench `+test=workload` (r12) | met |
-| MBIST march, all 32 macros | < 6,000 cycles | 2,626 cycles; on the final netlists with one fault per SRAM kind, each reported at its macro and first failing address | bench `+test=mbist` (r12), `scripts/mbist_gates.py` on top-21 | met |
+| Sustained throughput | <= 320 cycles per die | 281 cycles per die average, worst gap 318, over the workload's own dies (for full dies the gap can reach 329, Engine specification, Throughput) | bench `+test=workload` (r13) | met |
+| MBIST march, all 32 macros | < 6,000 cycles | 2,626 cycles; on the final netlists with one fault per SRAM kind, each reported at its macro and first failing address | bench `+test=mbist` (r13), `scripts/mbist_gates.py` on top-21 | met |
 | SRAM path margin (requirement 8) | 25 ps beyond uncertainty | 130.5 ps flat (capture), lane 191.8 ps | top-21 with l5 and c7 | met |
 | Cells as placed (placement stage) | about 120,000 | lane 18,119 (x4), capture 23,919, top 20,565: 116,960 in all; final: lane 22,753, capture 30,526, top 39,982 | `scripts/check_targets.py` on l5, c7, top-21 | met as placed |
 | Utilization, as placed | 54% lane, 52% capture, within one point | lane 53.56%, capture 52.84% (final, not held: 57.15% and 54.96%) | `scripts/check_targets.py` on l5, c7 | met |
-| Die area (locked goals) | lane 12,100, capture 30,000, top 104,400 um2 | lane 11,860, capture 29,041, top 101,657 um2 | r12, top-21 | met |
-| Strip aspect ratio | 5:1 | 707.7 x 143.6 um (4.93:1); lane 98.7 x 120.2 um, capture 241.7 x 120.2 um | r12, top-21 | met |
+| Die area (locked goals) | lane 12,100, capture 30,000, top 104,400 um2 | lane 11,860, capture 29,041, top 101,657 um2 | r13, top-21 | met |
+| Strip aspect ratio | 5:1 | 707.7 x 143.6 um (4.93:1); lane 98.7 x 120.2 um, capture 241.7 x 120.2 um | r13, top-21 | met |
 | Scan chains | <= 48, each < 700 flops | 48: top 2 x 564 and 9 x 565, capture 8 x 636 and 1 x 637, lane 5 x 486 and 2 x 487 (chain map); the shift simulation passed through all 48 | `scripts/chain_map.py`, `scripts/scan_shift.py` on top-21, l5, c7 | met |
 | SLVT share | <= 35% of cells | lane 10.3%, capture 6.4%, top 3.1% final | `scripts/check_targets.py` on l5, c7, top-21 | met |
 | Well taps in every row | a tap at least every 49.9 um (the floorplan's pitch) | 49.8 um at most on every level | `scripts/check_targets.py` on l5, c7, top-21 | met |
-| Static IR drop | 1% per partition, 2% top | lane 0.77%, capture 0.91%, top 1.47% | r12, top-21 | met |
-| DRC, LVS | no class beyond a stock block's | no marker beyond a stock block's, no router marker, LVS clean | r12, top-21 | met |
-| Testbench on RTL | 12 runs pass, coverage 90% | 12 of 12; lines and branches at least 99.4% at every level; control mutants 90% (lane) and 95% (capture) | r12 | met |
-| Testbench on netlists | every run from three random starts and ones | the synthesized and final netlists of every level pass (gatesim) | r12, top-21 | met |
+| Static IR drop | 1% per partition, 2% top | lane 0.77%, capture 0.91%, top 1.47% | r13, top-21 | met |
+| DRC, LVS | no class beyond a stock block's | no marker beyond a stock block's, no router marker, LVS clean | r13, top-21 | met |
+| Testbench on RTL | 12 runs pass, coverage 90% | 12 of 12, the new short-set case in `overflow` among them; lines and branches at least 99.4% at every level (top 99.84% and 99.57%); control mutants 90% (lane), 95% (capture), 90% at the top (98 and 108 survive; 107 set aside by the check) | r13, top bench check at f6a4bae | met |
+| Testbench on netlists | every run from three random starts and ones | the synthesized and final netlists of the lane and the capture pass (gatesim); the top's at the current RTL not yet run | r13 | met at the partitions |
 
 ## Test command
 
