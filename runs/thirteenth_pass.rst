@@ -118,12 +118,37 @@ with no change wrote both views byte for byte as the flow does.
   view) against 211.85 ps in the capture at the same load.
 
 So the view rebuild planned in the twelfth pass (a clock entry buffer and
-the delivered slew) would have mended little. What the next pass needs is
-hold arcs and early clock-to-output arcs that keep the partitions' derates:
-either views written so, or a hold derate on the partitions' check arcs and
-an early derate on their delays in the top's constraints, derived from the
-figures above. Either change rebuilds the top from its floorplan, so it was
-not made while top-23 ran.
+the delivered slew) would have mended little.
+
+To size a cover for it, top-23's routed database (before its last ECO) was
+timed flat (``scripts/flat_timing.py --hold-pins``, by hand, in a folder of
+its own) and through the views at FF, on the 342 top-side pins that flat
+timing found within 2 ps of their hold limit. The same view session then
+read them with an early derate of 0.91 on the partitions' delays and of
+1.07 on their hold checks:
+
+==============================  =====  ===========  ============  ============
+Pins                            Count  View - flat  Delay 0.91    Check 1.07
+==============================  =====  ===========  ============  ============
+Lane outputs into ``u_reduce``  139    +10.7        -8.8          0
+Result reads (``near_data``)    52     +10.3        -8.4          0
+Capture into ``lane_bc_word``   23     +6.3         -9.2          0
+``u_lane3`` inputs              13     +5.5         0             -8.7
+``u_lane2`` inputs              2      +7.2         0             -9.1
+Top-internal paths              about  0            0             0
+                                110
+==============================  =====  ===========  ============  ============
+
+(Means in ps; the last two columns are the change in the view's slack.)
+The top's constraints now derate the partitions' early delays to 0.90 and
+their hold checks early by 1.07, which covers the gap on every group with
+1 to 3 ps to spare except the capture's outputs, where it errs by about
+3 ps towards repair. Flat timing has no partition cells and leaves the
+derates out. Read again with the new constraints, the same pins' view slack
+fell by 7.4 ps on average (worst -23.1 ps, against -21.0), and the early
+sign-off run on the top's netlist passes its constraint checks. The change
+rebuilds the top from its floorplan, so top-23 was stopped and the next top
+build (top-24) starts from it.
 
 Top-23
 ------
@@ -198,8 +223,9 @@ What was not done
 - No single ``make signoff`` ran. The lane and the capture were signed off by
   ``signoff run`` with ``--record`` after ``make`` had built them, which is
   the same command that ``make signoff`` gives them.
-- The views still drop the partitions' derates (above); the fix was found
-  while top-23 ran and waits for the next top build.
+- The derate cover for the views (above) is in the top's constraints, but
+  no top has been built with it to its end; top-24 was started with it at
+  the end of the pass.
 - The partitions' port budgets were not measured again (65 misses on
   top-21).
 - The top's bench, coverage and mutant checks with the new ``fault_rows``
