@@ -182,8 +182,9 @@ sixteenth iteration (``eco_top_drc.rpt``: 207 shorts, 113 metal spacing,
 103 end-of-line keep-outs, most on M2 and M3). 253 of the 439 lie in the
 south channel under ``u_lane0`` and ``u_lane1`` (x below 140 um, y below
 20 um) and 46 along the west edge. The stage's first marker round then drew
-8,874 nets around them again and started the router once more; it was
-still running when this record was written, and nothing after it ran.
+8,874 nets around them again and started the router once more. It was
+stopped 20 minutes later, before its first iteration ended, when the change
+to the top's constraints below was made, and nothing after it ran.
 
 Each detailed routing of the top's ECO routes the whole top again (about
 15,000 markers in its first iteration, as in the route stage), so every

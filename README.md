@@ -14,21 +14,23 @@ all 32 macros and scan.
 (a short set of odd length lost its last table word when the next set followed at once), and every
 level was built again by `make` from an empty build folder. The lane and the capture came out with
 their earlier figures and passed sign-off again (r13). The top at the changed RTL (top-23) was
-routed clean and was still in its last ECOs when this was written; top-21, the last top to pass
-sign-off, holds the loader as it was before the change. What is still open:
+routed clean, but its last ECO's 387 hold buffers did not route (439 markers), and it was stopped;
+top-21, the last top to pass sign-off, holds the loader as it was before the change. What is still
+open:
 
-- The top at the current RTL: top-23's last ECO, swap and hold rounds, its sign-off and flat timing
-  across the levels. On top-21 flat timing missed hold at FF by 12.0 ps. The thirteenth pass record
-  (`runs/thirteenth_pass.rst`) gives the cause of most of that gap (the partitions' views drop
-  their 5% derates on hold checks and early clock-to-output arcs), and top-23 places the capture's
-  and two lanes' clock pins against it.
+- The top at the current RTL, signed off, and flat timing across the levels. On top-21 flat timing
+  missed hold at FF by 12.0 ps. The thirteenth pass record (`runs/thirteenth_pass.rst`) gives the
+  cause of most of that gap (the partitions' views drop their 5% derates on hold checks and early
+  clock-to-output arcs). The top's constraints now derate the partitions' early delays and hold
+  checks to cover it, so that the top's repair before routing sees those misses; top-24, the first
+  top built with them, was started at the end of the pass.
 - The top does not meet the partitions' port budgets (65 misses on top-21).
 - No single `make signoff` has run on every level.
 - `signoff/pending` lists each open item with its figure.
 
 The figures below name their runs. r13 (lane and capture) and top-23 were made from commits
-f6a4bae and f87870f, top-21 and the twelfth pass's runs from the commits that the twelfth pass
-record names.
+f6a4bae and f87870f, top-24 from 86fc7cd, top-21 and the twelfth pass's runs from the commits that
+the twelfth pass record names.
 
 **RTL freeze** is declared at commit 747ebec. After it an RTL change needs a reason from a report,
 a review or a failing test, written in its commit and in `runs/`.
