@@ -120,8 +120,8 @@ A set whose ``cand_last`` comes before beat ``64 * NUM_CANDIDATES - 1``, or
 that runs past it, is flagged for set length. A short set leaves the rest of
 its table unwritten (words of an earlier set remain), and every beat that it
 sent is written. After a short set of odd length, the next set's first beat
-can wait one cycle in the engine, which ``cand_ready`` may show. A long set's extra beats
-are accepted and discarded up to ``cand_last``. The k-th die on the fail link
+can wait one cycle in the engine, which ``cand_ready`` may show. A long set's
+extra beats are accepted and discarded up to ``cand_last``. The k-th die on the fail link
 since reset is scored with the k-th candidate set.
 
 Scoring
