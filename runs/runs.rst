@@ -86,6 +86,7 @@ r13      rse_capture  sign-off    +114.1    0         +5.9       0            0 
 top-23   rse_top      global rt.  -32.8     -63.5     -17.4      0            n/r      changed loader, clock pins placed
 top-23   rse_top      route       +0.9      0         -21.0      0            0        17 iterations, 93 min, 16.8 GB
 top-23   rse_top      last ECO    n/r       n/r       n/r        n/r          439      387 hold buffers; DRT-1231, restart held
+top-24   rse_top      tree        +5.4      0         n/r        n/r          n/r      partition derate cover, 8,693 + 84 hold buffers
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full

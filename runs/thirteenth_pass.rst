@@ -44,10 +44,12 @@ Short set (beats)                   Before the change   After
 
 On the changed RTL the sign-off's lock, design and bench checks pass (16 of
 16 bench items), coverage is 99.84% of lines and 99.57% of branches, and the
-mutant check catches 30 of 30 mutants and 18 of 20 control mutants. The
-survivors are 98 and 108 as before. The check now sets 107 aside by its own
-rule (it changes only unused reads) and draws another. The bench figures are
-unchanged: 281 cycles per die, worst gap 318, march 2,626 cycles.
+mutant check catches 30 of 30 mutants and 18 of 20 control mutants, with 98
+and 108 surviving as before. In that run the check set 107 aside by its own
+rule (it changes only unused reads) and drew another; in CI at b1d5fdb it
+drew 107 and it survived again, so three control mutants survive there. The
+bench figures are unchanged: 281 cycles per die, worst gap 318, march 2,626
+cycles.
 
 The partitions, rebuilt
 -----------------------
@@ -148,7 +150,12 @@ derates out. Read again with the new constraints, the same pins' view slack
 fell by 7.4 ps on average (worst -23.1 ps, against -21.0), and the early
 sign-off run on the top's netlist passes its constraint checks. The change
 rebuilds the top from its floorplan, so top-23 was stopped and the next top
-build (top-24) starts from it.
+build (top-24, from 86fc7cd) starts from it. Top-24's tree placed the
+partition clock pins exactly as top-23's did, and its first hold session put
+in 8,693 hold buffers against top-23's 7,639, which is the derates' share
+of the crossings' repair before routing. Its AXI session left +12.4 ps and
+its setup session +5.4 ps. Its route stage was running at the end of the
+pass.
 
 Top-23
 ------

@@ -57,7 +57,7 @@ estimate. r13 is the thirteenth pass's sign-off of the lane and the capture.
 | Well taps in every row | a tap at least every 49.9 um (the floorplan's pitch) | 49.8 um at most on every level | `scripts/check_targets.py` on l5, c7, top-21 | met |
 | Static IR drop | 1% per partition, 2% top | lane 0.77%, capture 0.91%, top 1.47% | r13, top-21 | met |
 | DRC, LVS | no class beyond a stock block's | no marker beyond a stock block's, no router marker, LVS clean | r13, top-21 | met |
-| Testbench on RTL | 12 runs pass, coverage 90% | 12 of 12, the new short-set case in `overflow` among them; lines and branches at least 99.4% at every level (top 99.84% and 99.57%); control mutants 90% (lane), 95% (capture), 90% at the top (98 and 108 survive; 107 set aside by the check) | r13, top bench check at f6a4bae | met |
+| Testbench on RTL | 12 runs pass, coverage 90% | 12 of 12, the new short-set case in `overflow` among them; lines and branches at least 99.4% at every level (top 99.84% and 99.57%); control mutants 90% (lane), 95% (capture), 85% at the top (98, 107 and 108 survive, argued equivalent in `tb/README.rst`) | r13, CI at b1d5fdb (top) | met |
 | Testbench on netlists | every run from three random starts and ones | the synthesized and final netlists of the lane and the capture pass (gatesim); the top's at the current RTL not yet run | r13 | met at the partitions |
 
 ## Test command
