@@ -87,6 +87,8 @@ top-23   rse_top      global rt.  -32.8     -63.5     -17.4      0            n/
 top-23   rse_top      route       +0.9      0         -21.0      0            0        17 iterations, 93 min, 16.8 GB
 top-23   rse_top      last ECO    n/r       n/r       n/r        n/r          439      387 hold buffers; DRT-1231, restart held
 top-24   rse_top      tree        +5.4      0         n/r        n/r          n/r      partition derate cover, 8,693 + 84 hold buffers
+top-24   rse_top      global rt.  -900.2    -105,890  -659.4     0            n/r      tree wires detoured (360 and 396 ps nets)
+top-24   rse_top      route       -565.8    -153,417  -746.8     0            8        17 iterations; stopped
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full

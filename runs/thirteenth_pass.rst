@@ -154,8 +154,18 @@ build (top-24, from 86fc7cd) starts from it. Top-24's tree placed the
 partition clock pins exactly as top-23's did, and its first hold session put
 in 8,693 hold buffers against top-23's 7,639, which is the derates' share
 of the crossings' repair before routing. Its AXI session left +12.4 ps and
-its setup session +5.4 ps. Its route stage was running at the end of the
-pass.
+its setup session +5.4 ps. Its route repair put in 424 hold buffers where
+top-23's put in 1,958. After the full global route it read -900.2 ps of
+setup at SS and -659.4 ps of hold at FF (top-23: -32.8 and -17.4 ps), and
+routed it kept 8 markers after 17 iterations and read -565.8 ps of setup
+and -746.8 ps of hold on its extracted wires. The worst paths run through
+the core register tree, where two nets took 360 and 396 ps of wire delay
+(``clkbuf_3_0_0_clk_core_regs`` drove 79.7 fF), so the tree's wires were
+drawn the long way round. The cause is not found: top-24 differs from
+top-23 only in the derates and the hold buffers that they brought before
+routing. Top-24 was stopped after its route stage. The derate cover stays
+in the constraints, and the next top build must find why its tree's wires
+detoured before it is judged.
 
 Top-23
 ------
@@ -232,8 +242,8 @@ What was not done
   ``signoff run`` with ``--record`` after ``make`` had built them, which is
   the same command that ``make signoff`` gives them.
 - The derate cover for the views (above) is in the top's constraints, but
-  no top has been built with it to its end; top-24 was started with it at
-  the end of the pass.
+  the one top built with it (top-24) lost its clock tree's timing in global
+  routing, for a reason not found.
 - The partitions' port budgets were not measured again (65 misses on
   top-21).
 - The top's bench, coverage and mutant checks with the new ``fault_rows``

@@ -22,8 +22,9 @@ open:
   missed hold at FF by 12.0 ps. The thirteenth pass record (`runs/thirteenth_pass.rst`) gives the
   cause of most of that gap (the partitions' views drop their 5% derates on hold checks and early
   clock-to-output arcs). The top's constraints now derate the partitions' early delays and hold
-  checks to cover it, so that the top's repair before routing sees those misses; top-24, the first
-  top built with them, was started at the end of the pass.
+  checks to cover it, so that the top's repair before routing sees those misses. Top-24, the first
+  top built with them, lost its clock tree's timing in global routing (its tree's wires detoured,
+  -565.8 ps of setup once routed), for a reason not yet found, and was stopped.
 - The top does not meet the partitions' port budgets (65 misses on top-21).
 - No single `make signoff` has run on every level.
 - `signoff/pending` lists each open item with its figure.
