@@ -58,21 +58,6 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The partitions' timing views carry nominal figures: their hold checks leave
-# out the 5% on the partition's own clock and data paths, and their
-# clock-to-output arcs come from the late path, so hold read through them at
-# FF was 5 to 11 ps better than flat timing across the levels on top-23's
-# routed database (lane outputs into u_reduce 10.7 ps, result reads 10.3,
-# capture outputs 6.3, lane inputs 5.5 to 7.2, as means over the endpoints
-# within 2 ps of their limit). Their early delays and hold checks are derated
-# further to cover that. Flat timing reads the partitions' own cells and
-# leaves this out.
-set partition_cells [get_lib_cells -quiet {*/rse_lane */rse_capture}]
-if {[llength $partition_cells] > 0} {
-  set_timing_derate -early -cell_delay 0.90 $partition_cells
-  set_timing_derate -early -cell_check 1.07 $partition_cells
-}
-
 # Test and MBIST modes
 # Functional and MBIST timing run on clk with the scan enables off.
 if {$mode in {func mbist}} {
