@@ -79,11 +79,30 @@ ROUTE_CORNERS_rse_top := slow fast
 SWAP_INPUT_rse_lane := 8_eco_repair
 SWAP_INPUT_rse_capture := 8_eco_repair
 SWAP_INPUT_rse_top := 8_eco_top
-$(BUILD)/rse_top/stamps/eco_top.sha: flow/setup.tcl flow/eco_top.tcl flow/eco_common.tcl flow/eco_lock.tcl flow/port_clock.tcl $(BUILD)/rse_top/7_route.odb $(SDC_rse_top) FORCE
+# The top's ECO rounds route in sessions of their own (flow/eco_route.tcl):
+# one that stops on a pin without an access point (exit code 3) lists the
+# pin, and the next starts again from the placed database, at most five times.
+define eco_route
+@rm -f $(BUILD)/rse_top/$(1)_redraw.txt
+@for attempt in 1 2 3 4 5; do \
+  status=0; \
+  ECO_STAGE=$(1) REDRAW_FILE=$(BUILD)/rse_top/$(1)_redraw.txt ECO_MARKER_ROUNDS=$(4) \
+  LEVEL=rse_top INPUT=$(2) OUTPUT=$(3) SDC_FILES="$(SDC_rse_top)" CORNERS=fast \
+    $(TIME) -f "%e s %M KiB" -o $(BUILD)/rse_top/logs/$(1)_route_$$attempt.time $(OPENROAD) -threads $(THREADS_rse_top) -no_splash -exit \
+    -log $(BUILD)/rse_top/logs/$(1)_route_$$attempt.log flow/eco_route.tcl || status=$$?; \
+  ! grep -E '^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' $(BUILD)/rse_top/logs/$(1)_route_$$attempt.log \
+    || { echo "Constraints name objects that do not exist"; exit 1; }; \
+  [ $$status -eq 3 ] || break; \
+done; \
+[ $$status -eq 0 ]
+endef
+
+$(BUILD)/rse_top/stamps/eco_top.sha: flow/setup.tcl flow/eco_top.tcl flow/eco_route.tcl flow/eco_common.tcl flow/eco_lock.tcl flow/port_clock.tcl $(BUILD)/rse_top/7_route.odb $(SDC_rse_top) FORCE
 	$(hash_inputs)
 $(BUILD)/rse_top/8_eco_top.odb $(BUILD)/rse_top/eco_top.spef &: $(BUILD)/rse_top/stamps/eco_top.sha
 	$(call run_stage,rse_top,flow/eco_top.tcl,$(BUILD)/rse_top/7_route.odb,$(BUILD)/rse_top/eco_top_slew_pins.txt,slow)
-	$(call run_stage,rse_top,flow/eco_top.tcl,$(BUILD)/rse_top/7_route.odb,$(BUILD)/rse_top/8_eco_top.odb,fast)
+	$(call run_stage,rse_top,flow/eco_top.tcl,$(BUILD)/rse_top/7_route.odb,$(BUILD)/rse_top/8_eco_top_placed.odb,fast)
+	$(call eco_route,eco_top,$(BUILD)/rse_top/8_eco_top_placed.odb,$(BUILD)/rse_top/8_eco_top.odb,2)
 
 # Flat hold list for the top's last hold round: the swap round's netlist and
 # parasitics with the partitions' final ones, timed flat in every mode
@@ -112,10 +131,11 @@ $(BUILD)/rse_top/flat_hold_pins.tsv: $(BUILD)/rse_top/stamps/flat_hold.sha
 FINISH_INPUT_rse_lane := 8_eco
 FINISH_INPUT_rse_capture := 8_eco
 FINISH_INPUT_rse_top := 8_eco_hold
-$(BUILD)/rse_top/stamps/eco_hold.sha: flow/setup.tcl flow/eco_hold.tcl flow/eco_common.tcl flow/eco_lock.tcl $(BUILD)/rse_top/8_eco.odb $(BUILD)/rse_top/eco_top.spef $(BUILD)/rse_top/flat_hold_pins.tsv $(SDC_rse_top) FORCE
+$(BUILD)/rse_top/stamps/eco_hold.sha: flow/setup.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_common.tcl flow/eco_lock.tcl $(BUILD)/rse_top/8_eco.odb $(BUILD)/rse_top/eco_top.spef $(BUILD)/rse_top/flat_hold_pins.tsv $(SDC_rse_top) FORCE
 	$(hash_inputs)
 $(BUILD)/rse_top/8_eco_hold.odb: $(BUILD)/rse_top/stamps/eco_hold.sha
-	$(call run_stage,rse_top,flow/eco_hold.tcl,$(BUILD)/rse_top/8_eco.odb,$@,fast)
+	$(call run_stage,rse_top,flow/eco_hold.tcl,$(BUILD)/rse_top/8_eco.odb,$(BUILD)/rse_top/8_eco_hold_placed.odb,fast)
+	$(call eco_route,eco_hold,$(BUILD)/rse_top/8_eco_hold_placed.odb,$@,0)
 
 define level_rules
 synth-$(1): $(BUILD)/$(1)/synth/1_synth.v

@@ -226,27 +226,10 @@ if {[dict size $chosen] > 0} {
   }
   global_route -end_incremental
   puts "ECO hold: $added buffers, [dict size $touched] nets drawn again"
-  detailed_route_retry $block $report_dir/eco_hold_drc.rpt $build_dir/logs/eco_hold_route
-  set channel [open $report_dir/eco_hold_drc.rpt]
-  set markers [regexp -all {violation type} [read $channel]]
-  close $channel
-  puts "ECO hold: $markers router markers left"
-  # Every net of this round must have its wires
-  foreach {name net} $touched {
-    if {[$net getWire] eq "NULL"} {
-      error "$name has no wire after detailed routing"
-    }
-  }
   global_connect
 }
 check_placement -verbose
+# The placed database goes to its own routing session (flow/eco_route.tcl),
+# which writes the round's routed database, parasitics and reports; with
+# nothing to route it passes the database through.
 write_db $::env(OUTPUT)
-
-# Timing on parasitics extracted from the written database
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_hold.spef
-read_spef -corner fast $build_dir/eco_hold.spef
-puts [format "ECO hold: worst setup %.1f ps, hold %.1f ps at the fast corner after" [worst_slack fast max] [worst_slack fast min]]
-write_timing_summary $report_dir/eco_hold_after.rpt
-report_checks -path_delay min -scenes $fast_corner -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $report_dir/eco_hold_hold.rpt

@@ -318,74 +318,6 @@ foreach {name net} $touched {
 puts "ECO top: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
-# Detailed routing, with the local fallback on a pin without an access point
-# (flow/eco_common.tcl)
-detailed_route_retry $block $report_dir/eco_top_drc.rpt $build_dir/logs/eco_top_route
-
-# Markers left by the router
-# Top-14's router kept one M4 spacing marker between slewbuf_6_net and the
-# edge of u_lane1 through its last seven iterations. The nets in each marker
-# and the signal nets of the cells within 2 um of it (partitions aside) lose
-# their wires and are drawn again, at most twice.
-for {set round 1} {$round <= 2} {incr round} {
-  set channel [open $report_dir/eco_top_drc.rpt]
-  set text [read $channel]
-  close $channel
-  set marker_nets [dict create]
-  set marker_boxes {}
-  set markers 0
-  foreach {all sources x0 y0 x1 y1} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
-    incr markers
-    foreach source [split [string trim $sources]] {
-      if {[regexp {^net:(.*)$} $source -> name]} {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-          error "marker net $name not found"
-        }
-        if {![$net isSpecial]} {
-          dict set marker_nets $name $net
-        }
-      }
-    }
-    lappend marker_boxes [list [expr {round($x0 * $dbu) - 2 * $dbu}] [expr {round($y0 * $dbu) - 2 * $dbu}] \
-      [expr {round($x1 * $dbu) + 2 * $dbu}] [expr {round($y1 * $dbu) + 2 * $dbu}]]
-  }
-  if {[regexp -all {violation type} $text] != $markers} {
-    error "unparsed markers in $report_dir/eco_top_drc.rpt"
-  }
-  if {$markers == 0} {
-    break
-  }
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach area $marker_boxes {
-      lassign $area ax0 ay0 ax1 ay1
-      if {[$box xMax] > $ax0 && [$box xMin] < $ax1 && [$box yMax] > $ay0 && [$box yMin] < $ay1} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          # The clock tree's wires stay, so that its latency does not move
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-            dict set marker_nets [$net getName] $net
-          }
-        }
-        break
-      }
-    }
-  }
-  global_route -start_incremental
-  foreach {name net} $marker_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  puts "ECO top: $markers router markers left; [dict size $marker_nets] nets around them drawn again (round $round)"
-  detailed_route_retry $block $report_dir/eco_top_drc.rpt $build_dir/logs/eco_top_markers_$round
-}
-
 # Taps in the south channel's keep-out under the capture
 # The floorplan takes them out with the keep-out, since the legalizer counts
 # a cell under a blockage as off its row, and no cell is placed there. With
@@ -482,12 +414,6 @@ puts "ECO top: $taps_added taps in the keep-out under the capture"
 odb::dbBlockage_destroy [lindex $blockages 0]
 global_connect
 check_placement -verbose
+# The placed database goes to its own routing session (flow/eco_route.tcl),
+# which writes the round's routed database, parasitics and reports.
 write_db $::env(OUTPUT)
-
-# Timing on parasitics extracted after the database is written
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_top.spef
-read_spef -corner fast $build_dir/eco_top.spef
-write_timing_summary $report_dir/eco_top_after.rpt
-report_check_types -max_slew -violators -no_line_splits > $report_dir/eco_top_slew.rpt
-report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 1 > $report_dir/eco_top_hold.rpt
