@@ -209,8 +209,13 @@ set touched [dict create]
 set new_nets [dict create]
 set mended 0
 foreach name $slew_pins {
-  set iterm [$block findITerm $name]
-  if {$iterm eq "NULL" || ![$iterm isInputSignal]} {
+  # The timer's name is looked up through the timer: the database keeps a
+  # bus bit's brackets escaped, so that findITerm missed top-23's and
+  # top-25's u_reduce.level3[0][18]_reg/D and [23]_reg/D (371 and 363 ps at
+  # SS, each a 168 um net along the north channel)
+  set pin [get_pins -quiet $name]
+  set iterm [expr {$pin eq "" ? "NULL" : [sta::sta_to_db_pin $pin]}]
+  if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isInputSignal]} {
     puts "ECO top: $name is not a load pin; left"
     continue
   }
