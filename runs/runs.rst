@@ -89,9 +89,13 @@ top-23   rse_top      last ECO    n/r       n/r       n/r        n/r          43
 top-24   rse_top      tree        +5.4      0         n/r        n/r          n/r      partition derate cover, 8,693 + 84 hold buffers
 top-24   rse_top      global rt.  -900.2    -105,890  -659.4     0            n/r      tree wires detoured (360 and 396 ps nets)
 top-24   rse_top      route       -565.8    -153,417  -746.8     0            8        17 iterations; stopped
+top-25   rse_top      tree        n/r       n/r       n/r        n/r          n/r      6_cts.odb byte for byte top-23's
+top-25   rse_top      last ECO    n/r       n/r       -0.5       n/r          0        387 hold + 3 slew buffers; restart after DRT-1231
+top-25   rse_top      swap        +1.9      0         +0.3       n/r          n/r      flat list: 208 pins, flat hold -8.1 ps
+top-25   rse_top      last hold   n/r       n/r       +2.4       n/r          0        209 buffers, 417 nets, 7 iterations
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full
 pass, Second pass, Third pass, Fourth pass, Fifth pass, Sixth pass,
 Seventh pass, Eighth pass, Ninth pass, Tenth pass, Eleventh pass,
-Twelfth pass and Thirteenth pass, and MBIST march.
+Twelfth pass, Thirteenth pass and Fourteenth pass, and MBIST march.
