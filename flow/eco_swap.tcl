@@ -185,6 +185,13 @@ set swaps 0
 set changes {}
 
 # Slew and capacitance
+# At the top the slew limit is read 10 ps tighter: top-25's swap round read
+# u_lane1/tw_thru_in[107] and tw_word[107] under the 320 ps limit on the
+# last ECO's parasitics, and sign-off's own extraction put them at 322.5 and
+# 321.5 ps at SS.
+if {$level eq "rse_top"} {
+  set_max_transition 310 [current_design]
+}
 set misses_before [electrical_pins]
 puts "SWAP: [llength $misses_before] slew or capacitance misses: $misses_before"
 set drivers {}
