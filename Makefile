@@ -109,12 +109,21 @@ $(BUILD)/rse_top/8_eco_top.odb $(BUILD)/rse_top/eco_top.spef &: $(BUILD)/rse_top
 # (scripts/flat_timing.py --hold-pins)
 FLAT_HOLD_TARGET := 2.0
 FLAT_HOLD_DIR := $(BUILD)/rse_top/flat_hold
-$(BUILD)/rse_top/stamps/flat_hold.sha: flow/flat_netlist.tcl scripts/flat_timing.py scripts/flat_timing.tcl scripts/flat_hold_pins.tcl $(SDC_rse_top) $(BUILD)/rse_top/8_eco.odb $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/9_final.v $(BUILD)/$(p)/9_final_slow.spef $(BUILD)/$(p)/9_final_fast.spef) FORCE
+# The top's clock round, after the swap round: clock drivers of pins over the
+# typical corner's slew limit move to their sinks or grow (flow/eco_clock.tcl),
+# routed and extracted before the flat list and the last hold round read them
+$(BUILD)/rse_top/stamps/eco_clock.sha: flow/setup.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_lock.tcl $(BUILD)/rse_top/8_eco.odb $(BUILD)/rse_top/eco_top.spef $(SDC_rse_top) FORCE
+	$(hash_inputs)
+$(BUILD)/rse_top/8_eco_clock.odb $(BUILD)/rse_top/eco_clock.spef &: $(BUILD)/rse_top/stamps/eco_clock.sha
+	$(call run_stage,rse_top,flow/eco_clock.tcl,$(BUILD)/rse_top/8_eco.odb,$(BUILD)/rse_top/8_eco_clock_placed.odb,fast)
+	$(call eco_route,eco_clock,$(BUILD)/rse_top/8_eco_clock_placed.odb,$(BUILD)/rse_top/8_eco_clock.odb,2)
+
+$(BUILD)/rse_top/stamps/flat_hold.sha: flow/flat_netlist.tcl scripts/flat_timing.py scripts/flat_timing.tcl scripts/flat_hold_pins.tcl $(SDC_rse_top) $(BUILD)/rse_top/8_eco_clock.odb $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/9_final.v $(BUILD)/$(p)/9_final_slow.spef $(BUILD)/$(p)/9_final_fast.spef) FORCE
 	$(hash_inputs)
 $(BUILD)/rse_top/flat_hold_pins.tsv: $(BUILD)/rse_top/stamps/flat_hold.sha
 	rm -rf $(FLAT_HOLD_DIR)
 	mkdir -p $(FLAT_HOLD_DIR)/rse_top/layout
-	$(call run_stage,rse_top,flow/flat_netlist.tcl,$(BUILD)/rse_top/8_eco.odb,$(FLAT_HOLD_DIR)/rse_top/layout/final.v,)
+	$(call run_stage,rse_top,flow/flat_netlist.tcl,$(BUILD)/rse_top/8_eco_clock.odb,$(FLAT_HOLD_DIR)/rse_top/layout/final.v,)
 	for p in $(PARTITIONS); do \
 	  mkdir -p $(FLAT_HOLD_DIR)/$$p/layout $(FLAT_HOLD_DIR)/$$p/parasitics; \
 	  ln -s $(abspath $(BUILD))/$$p/9_final.v $(FLAT_HOLD_DIR)/$$p/layout/final.v; \
@@ -131,10 +140,10 @@ $(BUILD)/rse_top/flat_hold_pins.tsv: $(BUILD)/rse_top/stamps/flat_hold.sha
 FINISH_INPUT_rse_lane := 8_eco
 FINISH_INPUT_rse_capture := 8_eco
 FINISH_INPUT_rse_top := 8_eco_hold
-$(BUILD)/rse_top/stamps/eco_hold.sha: flow/setup.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_common.tcl flow/eco_lock.tcl $(BUILD)/rse_top/8_eco.odb $(BUILD)/rse_top/eco_top.spef $(BUILD)/rse_top/flat_hold_pins.tsv $(SDC_rse_top) FORCE
+$(BUILD)/rse_top/stamps/eco_hold.sha: flow/setup.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_common.tcl flow/eco_lock.tcl $(BUILD)/rse_top/8_eco_clock.odb $(BUILD)/rse_top/eco_clock.spef $(BUILD)/rse_top/flat_hold_pins.tsv $(SDC_rse_top) FORCE
 	$(hash_inputs)
 $(BUILD)/rse_top/8_eco_hold.odb: $(BUILD)/rse_top/stamps/eco_hold.sha
-	$(call run_stage,rse_top,flow/eco_hold.tcl,$(BUILD)/rse_top/8_eco.odb,$(BUILD)/rse_top/8_eco_hold_placed.odb,fast)
+	$(call run_stage,rse_top,flow/eco_hold.tcl,$(BUILD)/rse_top/8_eco_clock.odb,$(BUILD)/rse_top/8_eco_hold_placed.odb,fast)
 	$(call eco_route,eco_hold,$(BUILD)/rse_top/8_eco_hold_placed.odb,$@,0)
 
 define level_rules

@@ -1,4 +1,4 @@
-# Netlist and parasitics of the top's swap-round database, for flat timing
+# Netlist and parasitics of the top's clock-round database, for flat timing
 
 read_db $::env(INPUT)
 set block [ord::get_db_block]
