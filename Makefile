@@ -82,11 +82,14 @@ SWAP_INPUT_rse_top := 8_eco_top
 # The top's ECO rounds route in sessions of their own (flow/eco_route.tcl):
 # one that stops on a pin without an access point (exit code 3) lists the
 # pin, and the next starts again from the placed database, at most five times.
+# Arguments: round, placed database, routed database, marker rounds, and the
+# ECO_STAGE that the routing session knows the round by (the round's own
+# name unless given).
 define eco_route
 @rm -f $(BUILD)/rse_top/$(1)_redraw.txt
 @for attempt in 1 2 3 4 5; do \
   status=0; \
-  ECO_STAGE=$(1) REDRAW_FILE=$(BUILD)/rse_top/$(1)_redraw.txt ECO_MARKER_ROUNDS=$(4) \
+  ECO_STAGE=$(or $(5),$(1)) REDRAW_FILE=$(BUILD)/rse_top/$(1)_redraw.txt ECO_MARKER_ROUNDS=$(4) \
   LEVEL=rse_top INPUT=$(2) OUTPUT=$(3) SDC_FILES="$(SDC_rse_top)" CORNERS=fast \
     $(TIME) -f "%e s %M KiB" -o $(BUILD)/rse_top/logs/$(1)_route_$$attempt.time $(OPENROAD) -threads $(THREADS_rse_top) -no_splash -exit \
     -log $(BUILD)/rse_top/logs/$(1)_route_$$attempt.log flow/eco_route.tcl || status=$$?; \
@@ -111,12 +114,20 @@ FLAT_HOLD_TARGET := 2.0
 FLAT_HOLD_DIR := $(BUILD)/rse_top/flat_hold
 # The top's clock round, after the swap round: clock drivers of pins over the
 # typical corner's slew limit move to their sinks or grow (flow/eco_clock.tcl),
-# routed and extracted before the flat list and the last hold round read them
+# routed and extracted before the flat list and the last hold round read them.
+# The routing session knows two top rounds by name, eco_top and eco_hold, and
+# routes this one as eco_hold; its parasitics and reports then take this
+# round's name. (Adding the name to flow/eco_route.tcl would rerun the last
+# ECO, whose stamp holds that script.)
 $(BUILD)/rse_top/stamps/eco_clock.sha: flow/setup.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_lock.tcl $(BUILD)/rse_top/8_eco.odb $(BUILD)/rse_top/eco_top.spef $(SDC_rse_top) FORCE
 	$(hash_inputs)
 $(BUILD)/rse_top/8_eco_clock.odb $(BUILD)/rse_top/eco_clock.spef &: $(BUILD)/rse_top/stamps/eco_clock.sha
 	$(call run_stage,rse_top,flow/eco_clock.tcl,$(BUILD)/rse_top/8_eco.odb,$(BUILD)/rse_top/8_eco_clock_placed.odb,fast)
-	$(call eco_route,eco_clock,$(BUILD)/rse_top/8_eco_clock_placed.odb,$(BUILD)/rse_top/8_eco_clock.odb,2)
+	$(call eco_route,eco_clock,$(BUILD)/rse_top/8_eco_clock_placed.odb,$(BUILD)/rse_top/8_eco_clock.odb,2,eco_hold)
+	mv $(BUILD)/rse_top/eco_hold.spef $(BUILD)/rse_top/eco_clock.spef
+	for report in after slew hold drc; do \
+	  mv $(BUILD)/rse_top/reports/eco_hold_$$report.rpt $(BUILD)/rse_top/reports/eco_clock_$$report.rpt; \
+	done
 
 $(BUILD)/rse_top/stamps/flat_hold.sha: flow/flat_netlist.tcl scripts/flat_timing.py scripts/flat_timing.tcl scripts/flat_hold_pins.tcl $(SDC_rse_top) $(BUILD)/rse_top/8_eco_clock.odb $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/9_final.v $(BUILD)/$(p)/9_final_slow.spef $(BUILD)/$(p)/9_final_fast.spef) FORCE
 	$(hash_inputs)

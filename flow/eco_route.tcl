@@ -1,8 +1,8 @@
 # Detailed routing of one of the top's ECO rounds, in a session of its own
 #
-# The round's session (flow/eco_top.tcl, flow/eco_clock.tcl or
-# flow/eco_hold.tcl) writes its placed database with the changed nets' wires
-# taken off and their global routes drawn; this session routes it. The router can stop on a pin that it
+# The round's session (flow/eco_top.tcl or flow/eco_hold.tcl) writes its
+# placed database with the changed nets' wires taken off and their global
+# routes drawn; this session routes it. The router can stop on a pin that it
 # finds without an access point (DRT-1231), on a net that the round did not
 # touch: top-23's last ECO stopped so on u_loader.skid_beat[106]_reg/SE, a
 # scan-enable pin whose net still had its wires. A second detailed_route in
@@ -16,7 +16,7 @@
 # pin's cell and the cells within 2 um of it (partitions and macros aside)
 # lose their signal wires, which are drawn again, before the router starts.
 #
-# ECO_STAGE names the round (eco_top, eco_clock or eco_hold) for its reports and
+# ECO_STAGE names the round (eco_top or eco_hold) for its reports and
 # parasitics; REDRAW_FILE holds the pins, one a line; ECO_MARKER_ROUNDS is
 # the number of rounds that draw again the nets around the router's markers.
 
@@ -25,8 +25,8 @@ source flow/setup.tcl
 set stage $::env(ECO_STAGE)
 set redraw_file $::env(REDRAW_FILE)
 set marker_rounds $::env(ECO_MARKER_ROUNDS)
-if {$level ne "rse_top" || $stage ni {eco_top eco_clock eco_hold}} {
-  error "flow/eco_route.tcl routes the top's eco_top, eco_clock or eco_hold round, not $level $stage"
+if {$level ne "rse_top" || $stage ni {eco_top eco_hold}} {
+  error "flow/eco_route.tcl routes the top's eco_top or eco_hold round, not $level $stage"
 }
 set dbu [$block getDbUnitsPerMicron]
 set drc_report $report_dir/${stage}_drc.rpt
