@@ -46,7 +46,16 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_slew_limit 55.0
 set clock_far_um 15.0
 set clock_drivers [dict create]
+set clock_pins_of [dict create]
+set clock_buffers 0
+# The partitions' clock pins are also among the register clock pins
+set clock_pin_names [dict create]
 foreach pin [concat [all_registers -clock_pins] [get_pins -quiet {u_capture/clk u_lane*/clk}]] {
+  set pin_name [get_full_name $pin]
+  if {[dict exists $clock_pin_names $pin_name]} {
+    continue
+  }
+  dict set clock_pin_names $pin_name 1
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew <= $clock_slew_limit} {
     continue
@@ -59,6 +68,7 @@ foreach pin [concat [all_registers -clock_pins] [get_pins -quiet {u_capture/clk 
   if {![dict exists $clock_drivers $name] || [dict get $clock_drivers $name] < $slew} {
     dict set clock_drivers $name $slew
   }
+  dict lappend clock_pins_of $name $pin
 }
 puts "ECO clock: [dict size $clock_drivers] clock drivers with a sink over $clock_slew_limit ps of slew at the fast corner"
 if {[dict size $clock_drivers] > 0} {
@@ -124,6 +134,38 @@ if {[dict size $clock_drivers] > 0} {
         puts "ECO clock: clock driver $name is a $master_name, not a buffer to size; left"
         continue
       }
+      # A partition's clock pin gets a buffer of its own beside it, so that
+      # the shared driver keeps its size and the partition's clock comes a
+      # buffer later, not earlier: sizing this driver up on top-27 brought
+      # the capture's clock earlier, and the flat list grew from 192 to 470
+      # pins, 294 of them on lane_bc_word registers that the capture feeds.
+      set block_pins {}
+      foreach pin [dict get $clock_pins_of $name] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          lappend block_pins $iterm
+        }
+      }
+      if {[llength $block_pins] > 0} {
+        set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavor]
+        foreach iterm $block_pins {
+          set buffer [odb::dbInst_create $block $buffer_master clkpin_$clock_buffers]
+          set new_net [odb::dbNet_create $block clkpin_${clock_buffers}_net]
+          $new_net setSigType CLOCK
+          $iterm disconnect
+          $iterm connect $new_net
+          [$buffer findITerm A] connect $out_net
+          [$buffer findITerm Y] connect $new_net
+          lassign [$iterm getAvgXY] found x y
+          $buffer setLocation [expr {$x - [$buffer_master getWidth] / 2}] [expr {$y - [$buffer_master getHeight] / 2}]
+          $buffer setPlacementStatus PLACED
+          lappend clock_cells $buffer
+          puts [format "ECO clock: clkpin_%d (%s) drives %s alone, beside it; %s keeps its size" \
+            $clock_buffers [$buffer_master getName] [$iterm getName] $name]
+          incr clock_buffers
+        }
+        continue
+      }
       set master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$flavor]
       $inst setPlacementStatus PLACED
       $inst swapMaster $master
@@ -131,12 +173,12 @@ if {[dict size $clock_drivers] > 0} {
       puts [format "ECO clock: clock driver %s (sink slew %.1f ps, %.1f um from its sinks) from %s to %s" \
         $name $slew $distance $master_name [$master getName]]
     }
-    foreach cell $clock_cells {
-      foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set clock_nets [$net getName] $net
-        }
+  }
+  foreach cell $clock_cells {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set clock_nets [$net getName] $net
       }
     }
   }
