@@ -93,6 +93,10 @@ top-25   rse_top      tree        n/r       n/r       n/r        n/r          n/
 top-25   rse_top      last ECO    n/r       n/r       -0.5       n/r          0        387 hold + 3 slew buffers; restart after DRT-1231
 top-25   rse_top      swap        +1.9      0         +0.3       n/r          n/r      flat list: 208 pins, flat hold -8.1 ps
 top-25   rse_top      last hold   n/r       n/r       +2.4       n/r          0        209 buffers, 417 nets, 7 iterations
+top-25   rse_top      sign-off    +4.9      0         +2.4       n/r          0        failed clocks (TT slew), electrical, record
+top-26   rse_top      last ECO    n/r       n/r       n/r        n/r          0        slew pins found; restart after DRT-1231
+top-26   rse_top      swap        +1.8      0         +0.9       n/r          n/r      slew read at 310 ps: 8 pins mended
+top-26   rse_top      last hold   n/r       n/r       -14.6      n/r          0        clock mend inside the round; not signed off
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full

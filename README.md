@@ -8,30 +8,35 @@ fail and reports it north. The design is one top (`rse_top`), one capture partit
 16 SRAMs) and four instances of one remap-lane partition (`rse_lane`, 4 SRAMs each), with MBIST on
 all 32 macros and scan.
 
-<img src="runs/pictures/rse_top_23_route.png" alt="Routed top, top-23" width="720">
+<img src="runs/pictures/rse_top_25_final.png" alt="Final top, top-25" width="720">
 
-**Status: not yet signed off as a design.** In the thirteenth pass the candidate loader was changed
-(a short set of odd length lost its last table word when the next set followed at once), and every
-level was built again by `make` from an empty build folder. The lane and the capture came out with
-their earlier figures and passed sign-off again (r13). The top at the changed RTL (top-23) was
-routed clean, but its last ECO's 387 hold buffers did not route (439 markers), and it was stopped;
-top-21, the last top to pass sign-off, holds the loader as it was before the change. What is still
-open:
+**Status: not yet signed off as a design.** The lane and the capture pass sign-off (r13). The top at
+the current RTL (with the candidate loader's fix for short sets of odd length) was routed and taken
+through its ECO rounds in the fourteenth pass (`runs/fourteenth_pass.rst`). Top-25 passed slack in
+every mode and corner at sign-off (setup +4.9 ps, hold +2.4 ps), with LVS, DRC, IR drop, the bench
+and the mutants. It failed three checks:
 
-- The top at the current RTL, signed off, and flat timing across the levels. On top-21 flat timing
-  missed hold at FF by 12.0 ps. The thirteenth pass record (`runs/thirteenth_pass.rst`) gives the
-  cause of most of that gap (the partitions' views drop their 5% derates on hold checks and early
-  clock-to-output arcs). The top's constraints now derate the partitions' early delays and hold
-  checks to cover it, so that the top's repair before routing sees those misses. Top-24, the first
-  top built with them, lost its clock tree's timing in global routing (its tree's wires detoured,
-  -565.8 ps of setup once routed), for a reason not yet found, and was stopped.
+- clock-pin slew at TT: 10 pins up to 68.7 ps, where the limit is 60;
+- data slew at SS: 4 pins up to 371 ps, where the limit is 320;
+- the record of figures.
+
+The flow now mends both slews after the swap round. No top with these mends has been signed off
+yet: the record gives the two builds that were stopped on the way (top-26 and top-27).
+
+Still open:
+
+- Flat timing across the levels has not been run on a top at the current RTL. The last hold round
+  repairs against it: its list on top-25 held 208 pins, the worst at -8.1 ps.
 - The top does not meet the partitions' port budgets (65 misses on top-21).
 - No single `make signoff` has run on every level.
 - `signoff/pending` lists each open item with its figure.
 
-The figures below name their runs. r13 (lane and capture) and top-23 were made from commits
-f6a4bae and f87870f, top-24 from 86fc7cd, top-21 and the twelfth pass's runs from the commits that
-the twelfth pass record names.
+Figures below name their runs:
+
+- r13 (lane and capture) was made from f6a4bae.
+- top-25 was made from d477a44, on top-23's tree and route. Those two stages were made from f87870f;
+  the tree stage was rebuilt at 5fe3df5 and came out byte for byte the same.
+- top-21 and the twelfth pass's runs were made from the commits that the twelfth pass record names.
 
 **RTL freeze** is declared at commit 747ebec. After it an RTL change needs a reason from a report,
 a review or a failing test, written in its commit and in `runs/`.
@@ -43,7 +48,7 @@ estimate. r13 is the thirteenth pass's sign-off of the lane and the capture.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup and hold, every mode, slow and fast corners, extracted | >= 0 | lane: setup +23.1 ps, hold +5.9 ps; capture: setup +114.1 ps, hold +5.9 ps; top (loader before the change): setup +6.8 ps, hold +0.13 ps (FF), +5.6 ps (TT), +11.5 ps (SS) | r13 (lane, capture), top-21 | met at the partitions; top at the current RTL not signed off |
+| Setup and hold, every mode, slow and fast corners, extracted | >= 0 | lane: setup +23.1 ps, hold +5.9 ps; capture: setup +114.1 ps, hold +5.9 ps; top at the current RTL: setup +4.9 ps, hold +2.4 ps; top-21 (loader before the change): setup +6.8 ps, hold +0.13 ps (FF) | r13 (lane, capture), top-25, top-21 | met at the partitions; top-25's slack passes, its sign-off fails on slew |
 | Flat timing across both levels | >= 0 in every mode | setup passes in every mode; hold -12.0 ps at FF in func, mbist and shift (TNS -1,245 ps), from the capture's outputs into `lane_bc_word`, out of `u_lane0`, into `u_lane2` and `u_lane3`, and through `u_lane1`'s feedthrough | top-21 with l5 and c7 (`scripts/flat_timing.py`) | missed |
 | Partition port budgets | each partition's constraints | 65 misses over the engine's six sessions: the lanes' station, far-input and far-output budgets, the capture's fail-input and broadcast budgets (Partition interfaces, port budgets) | top-21 with l5 and c7 | missed |
 | Sustained throughput | <= 320 cycles per die | 281 cycles per die average, worst gap 318, over the workload's own dies (for full dies the gap can reach 329, Engine specification, Throughput) | bench `+test=workload` (r13) | met |
