@@ -8,12 +8,12 @@ Version 1.0 is the engine signed off at every level from one clean run, with
 its hand-off files. It has not been released, because two of its conditions
 are not met:
 
-- Flat timing across the levels misses hold at FF, and the top does not meet
-  the partitions' port budgets (``signoff/pending``).
-- The top has not been built to its end from a clean checkout, so no single
-  ``make signoff`` has run on every level. The top at the current RTL
-  (top-23, with the changed candidate loader) routed clean and then stopped
-  in its last ECO's detailed routing.
+- The top does not meet the partitions' port budgets (``signoff/pending``),
+  though flat timing across the levels, which times those paths whole,
+  passes.
+- No single ``make signoff`` has run on every level from a clean checkout.
+  The top at the current RTL (top-28) was built by ``make`` on the routed
+  database of an earlier run whose stage inputs had the same content.
 
 ``signoff run --release`` was not run, since an open item fails it.
 
@@ -22,10 +22,9 @@ What is signed off
 
 Each level has passed sign-off on its own run, named in the README's table:
 the lane and the capture in r13 (rebuilt from an empty build folder, with the
-figures of l5 and c7), and the top in top-21, built on top-14's routed
-database at the RTL before the candidate loader's change. The RTL is frozen
-at commit 747ebec, and the loader's change after it has a failing test as
-its reason.
+figures of l5 and c7), and the top in top-28, at the current RTL with the
+candidate loader's change. The RTL is frozen at commit 747ebec, and the
+loader's change after it has a failing test as its reason.
 
 What the hand-off holds
 -----------------------

@@ -5,8 +5,12 @@ This pass took the top at the changed candidate loader from its routed
 database to sign-off. It took the partitions' derate cover out of the top's
 constraints again, and moved the detailed routing of the top's ECO rounds
 into sessions of their own, so that a router stopped on a pin without an
-access point starts again from the placed database. Figures are at the slow
-corner (SS) for setup and the fast corner (FF) for hold unless stated.
+access point starts again from the placed database. It mended clock-pin and
+data slew in new steps of the ECO rounds. Top-28, the result, passes
+sign-off (SIGNOFF PASS, setup +4.2 ps, hold +2.9 ps), and flat timing across
+the levels passes all eight sessions (hold +1.5 ps at FF). The partitions'
+port budgets still miss. Figures are at the slow corner (SS) for setup and
+the fast corner (FF) for hold unless stated.
 
 The top's constraints as top-23 built with them
 -----------------------------------------------
@@ -215,6 +219,70 @@ database. Its clock round put ``clkpin_0`` (BUFx12f) beside
 ``u_capture/clk`` to drive it alone. It moved the two gated-leaf drivers as
 before.
 
+- The build's make was stopped by mistake 12 minutes into the clock round's
+  routing session. That session ran on alone and ended with exit code 0
+  and 0 markers: 215, 140, 135, 1 and 0 after iterations 0 to 4, in 24
+  minutes. Part of that time it shared the cores with top-27.
+- The two steps left in the make recipe were then run by hand, as the
+  Makefile writes them: the renaming of ``eco_hold.spef`` and of the four
+  ``eco_hold_*.rpt`` reports to the clock round's names. Make was started
+  again and took the round as built. Extracted, the round read hold at FF
+  of -15.3 ps (TNS -24.3 ps).
+- Flat list: 200 pins. 116 were on ``u_reduce.g_lane``, 43 on
+  ``u_readout.near_data``, 23 on ``lane_bc_word`` (46 on top-25), and 5 on
+  ``u_lane3`` inputs. The worst were the two scan paths above, at -15.28
+  and -8.14 ps. One pin stood under -10 ps, 20 between -10 and -5, 113
+  between -5 and 0, and 66 between 0 and 2 ps. Flat hold on the clock
+  round's database was -15.3 ps at FF (TNS -368.9 ps); flat setup was
+  +4.9 ps at SS.
+- Last hold round: 4 view endpoints and 198 list pins took 205 buffers, and
+  405 nets were drawn again. The markers after iterations 0 to 6 were 447,
+  156, 146, 9, 5, 5 and 0, in 25 minutes. Hold at FF through the views then
+  read +2.9 ps.
+
+Top-28's sign-off, from the main tree with ``-D layout`` set to its build
+folder, ``-j 14`` and ``--record``, took 13 minutes::
+
+    PASS  electrical   19 of 19 items passed, 190 s
+    PASS  slack        45 of 45 items passed, 191 s
+    PASS  lvs          7 of 7 items passed, 478 s
+    PASS  clocks       21 of 21 items passed, 528 s
+    PASS  drc          3 of 3 items passed, 754 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rse_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures: setup +4.2 ps, hold +2.9 ps, 51,107 timed endpoints, 214.97 mW,
+cell area 4,715.4 um2, wire length 396,040 um. The mutant check left 98 and
+108 (control) alive, as before. ``runs/signoff.csv`` holds its figures. The
+final picture is ``runs/pictures/rse_top_28_final.png``.
+
+Flat timing across the levels (``scripts/flat_timing.py``) on top-28's sign-off
+outputs with those of l5 and c7 (r13), 6 jobs, passed all eight sessions.
+The script as a whole fails on the port budgets::
+
+    rse_top_func_slow                4.2         0.0      16.6         0.0      81.3      21.4     130.5   -146.1   -139.9     20.8   125  PASS
+    rse_top_func_fast              190.4         0.0       1.5         0.0     279.8       1.5         -    -23.8   -117.3     98.0   129  PASS
+    flat_timing: 8 of 8 sessions pass: PASS
+    port budgets: 75 misses over the engine's sessions: FAIL
+
+Flat hold at FF is +1.5 ps in every mode (top-21: -12.0 ps). The last hold
+round's flat list had said -15.3 ps before its buffers.
+
+The 75 budget misses, against 65 on top-21:
+
+- the lanes' station inputs, late by up to 146.1 ps at SS (``u_lane2/tw_word[112]``);
+- the capture's broadcast outputs, early by up to 139.9 ps;
+- the capture's fail inputs, late by 70.4 ps;
+- the capture's far outputs, early by 48.8 ps;
+- the lanes' far inputs and outputs, by up to 23.5 ps;
+- the shift sessions' test inputs and outputs.
+
+They stay in the pending list: the partitions' budgets must be derived again
+from the top as built.
+
+The top's own checks that read the final database were not run again on
+top-28: ``check-targets``, the chain map and the scan-shift, four-state and
+latency simulations. The README names top-21 for those figures.
 
 Other runs and checks
 ---------------------

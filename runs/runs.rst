@@ -97,6 +97,11 @@ top-25   rse_top      sign-off    +4.9      0         +2.4       n/r          0 
 top-26   rse_top      last ECO    n/r       n/r       n/r        n/r          0        slew pins found; restart after DRT-1231
 top-26   rse_top      swap        +1.8      0         +0.9       n/r          n/r      slew read at 310 ps: 8 pins mended
 top-26   rse_top      last hold   n/r       n/r       -14.6      n/r          0        clock mend inside the round; not signed off
+top-27   rse_top      clock       n/r       n/r       -14.6      n/r          0        driver sized up; 6 nets, 5 iterations
+top-27   rse_top      last hold   n/r       n/r       n/r        n/r          1,775    519 buffers from 470 flat pins; stopped
+top-28   rse_top      clock       n/r       n/r       -15.3      n/r          0        BUFx12f at the capture's clock pin
+top-28   rse_top      last hold   n/r       n/r       +2.9       n/r          0        205 buffers, 405 nets, 7 iterations
+top-28   rse_top      sign-off    +4.2      0         +2.9       n/r          0        SIGNOFF PASS; flat timing 8 of 8 (hold +1.5 ps)
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full

@@ -36,16 +36,16 @@ rse_top,bench_cycles_per_die,281
 rse_top,bench_max_die_gap,318
 rse_top,bench_mbist_cycles,2626
 rse_top,bench_mbist_cycles_bench,2630
-rse_top,cell_area_um2,5248.26
+rse_top,cell_area_um2,4715.41
 rse_top,core_area_um2,100739
 rse_top,die_area_um2,101657
 rse_top,excepted_endpoints,327
 rse_top,exceptions,12
-rse_top,hold_slack_ns,0.000126
+rse_top,hold_slack_ns,0.002934
 rse_top,max_delays_ns,6.9
 rse_top,period_ns,1
-rse_top,power_mw,216.866
-rse_top,setup_slack_ns,0.00681
-rse_top,synth_cells,16418
-rse_top,timed_endpoints,51111
-rse_top,wire_length_um,417903
+rse_top,power_mw,214.97
+rse_top,setup_slack_ns,0.0042
+rse_top,synth_cells,16239
+rse_top,timed_endpoints,51107
+rse_top,wire_length_um,396040

@@ -8,34 +8,40 @@ fail and reports it north. The design is one top (`rse_top`), one capture partit
 16 SRAMs) and four instances of one remap-lane partition (`rse_lane`, 4 SRAMs each), with MBIST on
 all 32 macros and scan.
 
-<img src="runs/pictures/rse_top_25_final.png" alt="Final top, top-25" width="720">
+<img src="runs/pictures/rse_top_28_final.png" alt="Final top, top-28" width="720">
 
-**Status: not yet signed off as a design.** The lane and the capture pass sign-off (r13). The top at
-the current RTL (with the candidate loader's fix for short sets of odd length) was routed and taken
-through its ECO rounds in the fourteenth pass (`runs/fourteenth_pass.rst`). Top-25 passed slack in
-every mode and corner at sign-off (setup +4.9 ps, hold +2.4 ps), with LVS, DRC, IR drop, the bench
-and the mutants. It failed three checks:
+**Status: every level passes sign-off, and flat timing across the levels passes; two of the project's own items stay open (below).**
 
-- clock-pin slew at TT: 10 pins up to 68.7 ps, where the limit is 60;
-- data slew at SS: 4 pins up to 371 ps, where the limit is 320;
-- the record of figures.
-
-The flow now mends both slews after the swap round. No top with these mends has been signed off
-yet: the record gives the two builds that were stopped on the way (top-26 and top-27).
+- The lane and the capture pass sign-off (r13).
+- The top at the current RTL, top-28, passes sign-off: SIGNOFF PASS with 29 checks passed, setup
+  +4.2 ps and hold +2.9 ps. The current RTL carries the candidate loader's fix for short sets of
+  odd length.
+- Top-28 was routed and taken through its ECO rounds in the fourteenth pass
+  (`runs/fourteenth_pass.rst`):
+  - the last ECO;
+  - the swap round;
+  - a clock round that mends clock-pin slew at the typical corner;
+  - the last hold round, which repairs against the views and against flat timing.
+- Flat timing across the levels passes on top-28's sign-off run with l5 and c7: 8 of 8 sessions,
+  setup +4.2 ps at SS and hold +1.5 ps at FF in every mode.
 
 Still open:
 
-- Flat timing across the levels has not been run on a top at the current RTL. The last hold round
-  repairs against it: its list on top-25 held 208 pins, the worst at -8.1 ps.
-- The top does not meet the partitions' port budgets (65 misses on top-21).
+- The top does not meet the partitions' port budgets: 75 misses on top-28. The worst are the lanes'
+  station inputs, late by up to 146.1 ps at SS, and the capture's broadcast outputs, early by up to
+  139.9 ps. Flat timing, which times those paths whole, passes.
 - No single `make signoff` has run on every level.
 - `signoff/pending` lists each open item with its figure.
 
 Figures below name their runs:
 
 - r13 (lane and capture) was made from f6a4bae.
-- top-25 was made from d477a44, on top-23's tree and route. Those two stages were made from f87870f;
-  the tree stage was rebuilt at 5fe3df5 and came out byte for byte the same.
+- top-28 was made by `make` from 11b3739, on top-23's tree and route. Those two stages were made from
+  f87870f; the tree stage was rebuilt at 5fe3df5 and came out byte for byte the same. Its last ECO and
+  swap round are top-26's, made from 7a9671f. The stage scripts that they read are unchanged since.
+  make was stopped by mistake in its clock round. The round's routing session ran on alone, and its
+  recipe's last two steps, which only rename the parasitics and reports, were run by hand.
+- top-25 was made from d477a44.
 - top-21 and the twelfth pass's runs were made from the commits that the twelfth pass record names.
 
 **RTL freeze** is declared at commit 747ebec. After it an RTL change needs a reason from a report,
@@ -48,23 +54,23 @@ estimate. r13 is the thirteenth pass's sign-off of the lane and the capture.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Setup and hold, every mode, slow and fast corners, extracted | >= 0 | lane: setup +23.1 ps, hold +5.9 ps; capture: setup +114.1 ps, hold +5.9 ps; top at the current RTL: setup +4.9 ps, hold +2.4 ps; top-21 (loader before the change): setup +6.8 ps, hold +0.13 ps (FF) | r13 (lane, capture), top-25, top-21 | met at the partitions; top-25's slack passes, its sign-off fails on slew |
-| Flat timing across both levels | >= 0 in every mode | setup passes in every mode; hold -12.0 ps at FF in func, mbist and shift (TNS -1,245 ps), from the capture's outputs into `lane_bc_word`, out of `u_lane0`, into `u_lane2` and `u_lane3`, and through `u_lane1`'s feedthrough | top-21 with l5 and c7 (`scripts/flat_timing.py`) | missed |
-| Partition port budgets | each partition's constraints | 65 misses over the engine's six sessions: the lanes' station, far-input and far-output budgets, the capture's fail-input and broadcast budgets (Partition interfaces, port budgets) | top-21 with l5 and c7 | missed |
+| Setup and hold, every mode, slow and fast corners, extracted | >= 0 | lane: setup +23.1 ps, hold +5.9 ps; capture: setup +114.1 ps, hold +5.9 ps; top: setup +4.2 ps, hold +2.9 ps (FF), SIGNOFF PASS | r13 (lane, capture), top-28 | met |
+| Flat timing across both levels | >= 0 in every mode | 8 of 8 sessions pass: setup +4.2 ps at SS, hold +1.5 ps at FF in func, mbist and shift | top-28 with l5 and c7 (`scripts/flat_timing.py`) | met |
+| Partition port budgets | each partition's constraints | 75 misses over the engine's sessions: the lanes' station inputs late by up to 146.1 ps, far inputs and far outputs; the capture's broadcast outputs early by up to 139.9 ps, fail inputs late by 70.4 ps, far outputs early by 48.8 ps (Partition interfaces, port budgets) | top-28 with l5 and c7 | missed |
 | Sustained throughput | <= 320 cycles per die | 281 cycles per die average, worst gap 318, over the workload's own dies (for full dies the gap can reach 329, Engine specification, Throughput) | bench `+test=workload` (r13) | met |
 | MBIST march, all 32 macros | < 6,000 cycles | 2,626 cycles; on the final netlists with one fault per SRAM kind, each reported at its macro and first failing address | bench `+test=mbist` (r13), `scripts/mbist_gates.py` on top-21 | met |
-| SRAM path margin (requirement 8) | 25 ps beyond uncertainty | 130.5 ps flat (capture), lane 191.8 ps | top-21 with l5 and c7 | met |
+| SRAM path margin (requirement 8) | 25 ps beyond uncertainty | 130.5 ps flat (capture), lane 191.8 ps | top-28 with l5 and c7 | met |
 | Cells as placed (placement stage) | about 120,000 | lane 18,119 (x4), capture 23,919, top 20,565: 116,960 in all; final: lane 22,753, capture 30,526, top 39,982 | `scripts/check_targets.py` on l5, c7, top-21 | met as placed |
 | Utilization, as placed | 54% lane, 52% capture, within one point | lane 53.56%, capture 52.84% (final, not held: 57.15% and 54.96%) | `scripts/check_targets.py` on l5, c7 | met |
-| Die area (locked goals) | lane 12,100, capture 30,000, top 104,400 um2 | lane 11,860, capture 29,041, top 101,657 um2 | r13, top-21 | met |
+| Die area (locked goals) | lane 12,100, capture 30,000, top 104,400 um2 | lane 11,860, capture 29,041, top 101,657 um2 | r13, top-28 | met |
 | Strip aspect ratio | 5:1 | 707.7 x 143.6 um (4.93:1); lane 98.7 x 120.2 um, capture 241.7 x 120.2 um | r13, top-21 | met |
 | Scan chains | <= 48, each < 700 flops | 48: top 2 x 564 and 9 x 565, capture 8 x 636 and 1 x 637, lane 5 x 486 and 2 x 487 (chain map); the shift simulation passed through all 48 | `scripts/chain_map.py`, `scripts/scan_shift.py` on top-21, l5, c7 | met |
 | SLVT share | <= 35% of cells | lane 10.3%, capture 6.4%, top 3.1% final | `scripts/check_targets.py` on l5, c7, top-21 | met |
 | Well taps in every row | a tap at least every 49.9 um (the floorplan's pitch) | 49.8 um at most on every level | `scripts/check_targets.py` on l5, c7, top-21 | met |
-| Static IR drop | 1% per partition, 2% top | lane 0.77%, capture 0.91%, top 1.47% | r13, top-21 | met |
-| DRC, LVS | no class beyond a stock block's | no marker beyond a stock block's, no router marker, LVS clean | r13, top-21 | met |
+| Static IR drop | 1% per partition, 2% top | lane 0.77%, capture 0.91%; top within its 2% at sign-off (top-28; top-21 read 1.47%) | r13, top-28 | met |
+| DRC, LVS | no class beyond a stock block's | no marker beyond a stock block's, no router marker, LVS clean | r13, top-28 | met |
 | Testbench on RTL | 12 runs pass, coverage 90% | 12 of 12, the new short-set case in `overflow` among them; lines and branches at least 99.4% at every level (top 99.84% and 99.57%); control mutants 90% (lane), 95% (capture), 85% at the top (98, 107 and 108 survive, argued equivalent in `tb/README.rst`) | r13, CI at b1d5fdb (top) | met |
-| Testbench on netlists | every run from three random starts and ones | the synthesized and final netlists of the lane and the capture pass (gatesim); the top's at the current RTL not yet run | r13 | met at the partitions |
+| Testbench on netlists | every run from three random starts and ones | the synthesized and final netlists of every level pass (gatesim) | r13, top-28 | met |
 
 ## Test command
 
