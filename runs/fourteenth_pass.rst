@@ -292,11 +292,16 @@ Other runs and checks
   4 threads, capture at 4). Each wrote ``8_eco.odb`` byte for byte as before,
   so their final stages did not run again.
 - CI (``.ci/run`` in a clean clone with an empty HOME) passed on b59d440 in
-  16 minutes.
-- ``duplicates --change`` names two places in ``flow/eco_route.tcl`` that
-  repeat ``flow/eco.tcl``'s marker parsing and ``flow/eco_common.tcl``'s pin
-  lookup. Folding them into ``flow/eco_common.tcl`` would rerun the
-  partitions' ECO rounds, so it is left for a pass that rebuilds them.
+  16 minutes. The later commits change the top's ECO scripts, the Makefile's
+  top rules and the records, none of which CI runs.
+- ``duplicates --change --base f63b322`` names three places:
+  ``flow/eco_route.tcl`` repeats ``flow/eco.tcl``'s marker parsing and
+  ``flow/eco_common.tcl``'s pin lookup, and ``flow/eco_clock.tcl`` opens with
+  the same fourteen lines as ``flow/eco_hold.tcl`` (parasitics and
+  constraints at the fast corner). Folding them into
+  ``flow/eco_common.tcl`` would rerun the partitions' ECO rounds, so it is
+  left for a pass that rebuilds them. The clock round also borrows the
+  ``eco_hold`` name in its routing session (see the Makefile).
 - Not run in this pass: the partitions' sign-off (their databases are those
   of r13), flat timing on a sign-off run of the top at the current RTL, the
   port budgets, ``make signoff`` as one run, and the gate-level simulations
