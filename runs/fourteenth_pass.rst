@@ -280,9 +280,13 @@ The 75 budget misses, against 65 on top-21:
 They stay in the pending list: the partitions' budgets must be derived again
 from the top as built.
 
-The top's own checks that read the final database were not run again on
-top-28: ``check-targets``, the chain map and the scan-shift, four-state and
-latency simulations. The README names top-21 for those figures.
+``make handoff-rse_top``, the top's three timing views and the chain map
+were then written for top-28. The chain map has 48 chains as before: the
+top's 2 x 564 and 9 x 565 with 4 lock-up latches, the capture's 8 x 636 and
+1 x 637, and each lane's 5 x 486 and 2 x 487. The top's own checks that read
+the final database were not run again on top-28: ``check-targets`` and the
+scan-shift, four-state and latency simulations. The README names top-21 for
+those figures.
 
 Other runs and checks
 ---------------------
