@@ -628,6 +628,17 @@ def case_reset_sweep(seed):
     return [case]
 
 
+def case_reset_restart(seed):
+    """A die whose first and last banks take many rows, with a one-record bank
+    between them, then a small die. Core resets land while the first bank is
+    sent, when the last one is already queued."""
+    b = Builder(seed)
+    case = Case("reset_f", b)
+    case.add(b.die({3: 1000, 8: 1, 12: 600}))
+    case.add(b.small_die())
+    return [case]
+
+
 def case_fault_rows(seed):
     """Two dies of one beat, eight bank-0 records each, that every candidate
     repairs. Each fills row 0 of the eight SRAMs of its set and no other row."""
@@ -655,6 +666,7 @@ def build_all():
     cases += case_reset_sweep(112)
     cases += case_short_sets(113)
     cases += case_fault_rows(114)
+    cases += case_reset_restart(115)
     return cases
 
 

@@ -1394,6 +1394,29 @@ module rse_tb;
     end
   endtask
 
+  // Core resets in a die's broadcast
+  // Each pass cuts reset_f's first die, whose long first bank is sent from
+  // about 215 to 335 cycles after the start while its long last bank waits
+  // behind it. Both links restart with reset_e in the first cycle after the
+  // release. That case's first dies are small and are captured at once, so
+  // anything left over from the cut die would meet them.
+  task automatic restart_sweep(input int first, input int last, input int step);
+    int start;
+    for (int offset = first; offset <= last; offset += step) begin
+      start_case("reset_f", 0, 0);
+      release_all();
+      start = cycle;
+      while (cycle - start < offset && exp_die < case_dies) @(posedge clk);
+      $display("core reset %0d cycles into reset_f, %0d results out", offset, exp_die);
+      pulse_reset(1'b1, 1'b0, RESET_CYCLES);
+      start_case("reset_e", 0, 0);
+      release_all();
+      wait_case_done(3000);
+      check_quiet($sformatf("reset_e restarted at a core reset %0d cycles into reset_f", offset));
+      check_model_counts("reset_e after a restart");
+    end
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [1:0] resp;
@@ -1520,6 +1543,7 @@ module rse_tb;
     wait_case_done(2000);
     check_quiet("after the reset sweep");
     check_model_counts("reset_e");
+    restart_sweep(200, 340, 20);
 
     // A long core reset: writes refused, reads answered
     fork
