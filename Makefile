@@ -189,6 +189,9 @@ $(BUILD)/$(1)/stamps/scan.sha: flow/setup.tcl flow/scan.tcl rtl/common/rse_pkg.s
 $(BUILD)/$(1)/5_scan.odb: $(BUILD)/$(1)/stamps/scan.sha
 	$$(call run_stage,$(1),flow/scan.tcl,$(BUILD)/$(1)/4_place.odb,$$@,slow fast)
 	$(OPENROAD) -no_splash -exit -python scripts/check_floorplan.py $(1) $$@ > $(BUILD)/$(1)/reports/check_scan.rpt
+# The scan stage writes the chain list beside its database
+$(BUILD)/$(1)/5_scan_chains.json: $(BUILD)/$(1)/5_scan.odb
+	@test -f $$@
 
 # Corners of the tree, routing and ECO sessions. A partition's repair sees
 # both, so that setup is repaired without breaking hold. At the top, with both
