@@ -5,15 +5,12 @@ Version 1.0 (not released)
 --------------------------
 
 Version 1.0 is the engine signed off at every level from one clean run, with
-its hand-off files. It has not been released, because two of its conditions
-are not met:
+its hand-off files. It has not been released, because one of its conditions
+is not met:
 
 - The top does not meet the partitions' port budgets (``signoff/pending``),
   though flat timing across the levels, which times those paths whole,
   passes.
-- No single ``make signoff`` has run on every level from a clean checkout.
-  The top at the current RTL (top-28) was built by ``make`` on the routed
-  database of an earlier run whose stage inputs had the same content.
 
 ``signoff run --release`` was not run, since an open item fails it.
 
@@ -37,7 +34,6 @@ map is in the Integration notes, generated from the RTL.
 What was not run
 ----------------
 
-- A clean ``make signoff`` of every level from an empty build folder.
 - The testbench's ten runs other than ``mbist`` and ``mbist_fault`` on the
   final netlists of all levels together (sign-off runs each level's final
   netlist on its own).

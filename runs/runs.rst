@@ -102,9 +102,13 @@ top-27   rse_top      last hold   n/r       n/r       n/r        n/r          1,
 top-28   rse_top      clock       n/r       n/r       -15.3      n/r          0        BUFx12f at the capture's clock pin
 top-28   rse_top      last hold   n/r       n/r       +2.9       n/r          0        205 buffers, 405 nets, 7 iterations
 top-28   rse_top      sign-off    +4.2      0         +2.9       n/r          0        SIGNOFF PASS; flat timing 8 of 8 (hold +1.5 ps)
+r15      rse_lane     sign-off    +23.1     0         +5.9       0            0        22,753, SIGNOFF PASS, make signoff from empty
+r15      rse_capture  sign-off    +114.1    0         +5.9       0            0        30,526, SIGNOFF PASS, make signoff from empty
+top-29   rse_top      route       +0.9      0         -21.0      n/r          0        as top-23, 55 min
+top-29   rse_top      sign-off    +4.2      0         +2.9       n/r          0        SIGNOFF PASS, make signoff from empty; budgets 75
 =======  ===========  ==========  ========  ========  =========  ===========  =======  ===========================
 
 n/r: not run at that stage. The records are Trial placement, First full
 pass, Second pass, Third pass, Fourth pass, Fifth pass, Sixth pass,
 Seventh pass, Eighth pass, Ninth pass, Tenth pass, Eleventh pass,
-Twelfth pass, Thirteenth pass and Fourteenth pass, and MBIST march.
+Twelfth pass, Thirteenth pass, Fourteenth pass and Fifteenth pass, and MBIST march.

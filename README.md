@@ -8,7 +8,7 @@ fail and reports it north. The design is one top (`rse_top`), one capture partit
 16 SRAMs) and four instances of one remap-lane partition (`rse_lane`, 4 SRAMs each), with MBIST on
 all 32 macros and scan.
 
-<img src="runs/pictures/rse_top_28_final.png" alt="Final top, top-28" width="720">
+<img src="runs/pictures/rse_top_29_final.png" alt="Final top, top-29" width="720">
 
 **Status: every level passes sign-off, and flat timing across the levels passes; two of the project's own items stay open (below).**
 
@@ -30,8 +30,13 @@ Still open:
 - The top does not meet the partitions' port budgets: 75 misses on top-28. The worst are the lanes'
   station inputs, late by up to 146.1 ps at SS, and the capture's broadcast outputs, early by up to
   139.9 ps. Flat timing, which times those paths whole, passes.
-- No single `make signoff` has run on every level.
 - `signoff/pending` lists each open item with its figure.
+
+One `make signoff` from an empty build folder (fifteenth pass, `runs/fifteenth_pass.rst`) built every
+level and signed it off: r15 (lane and capture) and top-29 pass with exactly the figures of r13 and
+top-28, flat timing passes 8 of 8 sessions, and `check-targets`, the scan shift, four-state and
+latency simulations and `check_floorplan.py` pass on every final database. It fails only on the
+port budgets.
 
 Figures below name their runs:
 
